@@ -1,0 +1,277 @@
+Llanidloes-ATTN interface
+=========================
+
+This document gives what is seen at the ports and registers of ``attn_tile``,
+fully enough to verify the tile from outside. The arithmetic is in the
+specification (*Llanidloes-ATTN attention tile*).
+
+Ports
+-----
+
+Every stream port is valid/ready: a beat moves at a rising ``clk`` edge at
+which both are high. A valid output, once high, stays high with its data
+unchanged until the beat moves, except in reset. The AXI4-Lite port is on
+``clk_ctl``. Every other signal is on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - edge
+     - use
+   * - ``clk``
+     - in
+     - 1
+     - south, centre
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - core reset, active low, synchronous to ``clk``
+   * - ``ctl_rst_n``
+     - in
+     - 1
+     - south
+     - control reset, active low, synchronous to ``clk_ctl``
+   * - ``ctl_phase``
+     - in
+     - 1
+     - south
+     - high in the ``clk`` cycles that end with a ``clk_ctl`` rising edge
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 32, 32
+     - south
+     - scan shift; ``scan_en`` is 0 in functional mode
+   * - ``q_valid``, ``q_ready``, ``q_data``
+     - in, out, in
+     - 1, 1, 256
+     - west
+     - query groups
+   * - ``kv_valid``, ``kv_ready``, ``kv_data``
+     - in, out, in
+     - 1, 1, 512
+     - north
+     - KV fill from the fetch engine
+   * - ``desc_valid``, ``desc_ready``, ``desc_data``
+     - in, out, in
+     - 1, 1, 64
+     - north
+     - block descriptors
+   * - ``fetch_valid``, ``fetch_ready``, ``fetch_data``
+     - out, in, out
+     - 1, 1, 64
+     - north
+     - fetch requests
+   * - ``part_valid``, ``part_ready``, ``part_data``, ``part_last``
+     - out, in, out, out
+     - 1, 1, 256, 1
+     - east
+     - partials; ``part_last`` marks the last beat of a partial
+   * - ``s_axi_*``
+     - 
+     - 
+     - west
+     - AXI4-Lite slave, 12-bit address, 32-bit data, no ``prot``
+
+``ctl_phase`` is driven high in every other ``clk`` cycle. The ``clk_ctl``
+rising edge is the ``clk`` edge that ends the cycle after the one in which
+``ctl_phase`` was high, since the phase is registered once.
+
+Query stream
+------------
+
+A group is one header beat followed by ``R`` rows of four beats. Beat ``c`` of
+row ``r`` holds dimensions ``32c`` to ``32c + 31``, byte ``i`` (bits ``8i + 7``
+to ``8i``) being dimension ``32c + i``, as E4M3 codes.
+
+.. list-table:: Group header beat
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 3:0
+     - ``R - 1``, so ``R`` is 1 to 16
+   * - 8:4
+     - ``kexp_diag``, signed
+   * - 31:16
+     - group tag
+   * - 255:32, 15:9
+     - ignored
+
+``q_ready`` is low for a header while ``CTRL.enable`` is 0 or while both
+context slots are held. It is low for a row beat until that row of the query
+macro is free, as the specification's scheduling section says.
+
+Descriptors
+-----------
+
+.. list-table:: Descriptor
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:0
+     - block id
+   * - 55:32
+     - start distance ``D``, signed
+   * - 60:56
+     - ``kexp``, signed
+   * - 61
+     - ``last``, the last block of the group
+   * - 63:62
+     - ignored
+
+Descriptors belong to groups in order. The descriptors of a group may arrive
+before its header, and are accepted up to the depth of the descriptor queue.
+
+Fetch requests and fill
+-----------------------
+
+.. list-table:: Fetch request
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:0
+     - block id
+   * - 32
+     - buffer half
+   * - 63:33
+     - zero
+
+The fetch engine answers requests in the order given, each with 512 fill beats
+on ``kv_``: the K beats of keys 0 to 127, then the V beats. Beat ``2j`` of each
+half holds dimensions 0 to 63 of key ``j`` and beat ``2j + 1`` dimensions 64 to
+127, byte ``i`` being dimension ``i`` or ``64 + i``. At most two requests are
+outstanding. ``kv_ready`` may be low at any time, and the fill may pause.
+
+Partials
+--------
+
+A partial is a header beat followed, for a computed row, by 16 beats of 8 FP32
+outputs: beat ``b`` holds outputs ``8b`` to ``8b + 7``, output ``8b + i`` in
+bits ``32i + 31`` to ``32i``. An empty partial is the header beat alone.
+``part_last`` is high on the last beat of each partial.
+
+.. list-table:: Partial header beat
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - group tag
+   * - 47:16
+     - block id
+   * - 51:48
+     - row
+   * - 52
+     - empty: the block was skipped
+   * - 63:53
+     - zero
+   * - 95:64
+     - running max ``m``, int32
+   * - 127:96
+     - running sum, FP32
+   * - 255:128
+     - zero
+
+Partials leave in descriptor order, rows of a block in order, for rows 0 to
+``R - 1`` of every block of the group.
+
+Registers
+---------
+
+The registers are on ``clk_ctl``. Addresses are byte addresses, and bits 1:0
+are ignored. A write honours ``s_axi_wstrb``. An address that is not in the
+table reads 0 and answers SLVERR (``2'b10``) to reads and writes, and the write
+has no effect. Every other access answers OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x41540020
+     - 31:16 0x4154, 15:8 version 0, 7:0 ``LANES``
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - 0 ``enable``: the core takes a new group header only while it is set
+   * - 0x008
+     - ``SHIFT``
+     - RW
+     - 0
+     - 3:0 head shift ``s``
+   * - 0x00C
+     - ``MARGIN``
+     - RW
+     - 0
+     - 31:0 skip margin, unsigned, units of 2^-8
+   * - 0x010
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - 0 ``nan`` (write 1 to clear), 1 ``busy`` (a group is held), 2
+       ``idle`` (no group, no descriptor, no fill, no partial in flight)
+   * - 0x014
+     - ``PERF_READS``
+     - RO
+     - 0
+     - K read cycles since the core reset or the last clear
+   * - 0x018
+     - ``PERF_WINDOW``
+     - RO
+     - 0
+     - cycles from the first to the last K read since the core reset or the
+       last clear, both included
+   * - 0x01C
+     - ``PERF_CLEAR``
+     - WO
+     - 
+     - writing any value clears both counters
+
+``STATUS.nan`` and the counters are in the core domain. They are cleared by
+``rst_n`` and not by ``ctl_rst_n``. When a NaN code arrives in the same cycle as
+the clear of ``STATUS.nan``, the bit ends set. The control registers are
+cleared by ``ctl_rst_n`` and not by ``rst_n``.
+
+AXI transfers
+~~~~~~~~~~~~~
+
+The slave takes one write and one read at a time. The write address and data
+may arrive in either order or together, and the write takes effect at the
+``clk_ctl`` edge at which the later of the two is accepted. The response
+follows in a later cycle and is held until ``s_axi_bready``. A read returns the
+value at the edge at which its address is accepted, so a read accepted at the
+same edge as a write to the same register returns the old value. Read and
+write channels are otherwise independent, and their order is free.
+
+Resets at the ports
+-------------------
+
+Each reset is registered once at entry. While the registered core reset is
+active, ``q_ready``, ``kv_ready``, ``desc_ready``, ``fetch_valid`` and
+``part_valid`` are low. While the registered control reset is active,
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
+``s_axi_rvalid`` are low. A port may accept a transfer from the first cycle after
+the registered reset ends, and a transfer offered in that cycle completes
+normally, at once or later. The minimum reset lengths are in the
+specification's reset section.
+
+A core reset drops whatever the tile holds: groups, descriptors, fetches not
+yet answered, fill beats, and partials not yet sent. The outside stream
+partners are reset with it. A control reset drops any AXI transfer in flight,
+and the AXI interconnect is reset with it. Traffic on the core ports continues
+through a control reset, but no new group header is taken once ``CTRL.enable``
+has been cleared.
