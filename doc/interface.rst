@@ -125,6 +125,9 @@ Descriptors
    * - 63:62
      - ignored
 
+``kexp`` and ``kexp_diag`` are trusted: the tile does not check that the
+key values obey them.
+
 Descriptors belong to groups in order. The descriptors of a group may arrive
 before its header, and are accepted up to the depth of the descriptor queue.
 
@@ -240,6 +243,10 @@ has no effect. Every other access answers OKAY.
      - WO
      - 
      - writing any value clears both counters
+
+``STATUS.nan`` is set by a NaN code (0x7F or 0xFF) in a byte of an
+accepted query row beat or fill beat. Header beats never set it, and every
+fill beat of a fetched block counts, masked keys included.
 
 ``STATUS.nan`` and the counters are in the core domain. They are cleared by
 ``rst_n`` and not by ``ctl_rst_n``. When a NaN code arrives in the same cycle as
