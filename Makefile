@@ -1,0 +1,157 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+DESIGN := attn_tile
+BUILD := build/$(DESIGN)
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+THREADS ?= 8
+
+include tools/tools.mk
+
+# sources, from the design description
+DESIGN_JSON := design.json
+ifneq ($(wildcard $(DESIGN_JSON)),)
+design_json = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print($(1))')
+RTL_FILES ?= $(call design_json," ".join(d["files"]))
+RTL_INCLUDES ?= $(call design_json," ".join(d["inc"] or []))
+RESETS ?= $(call design_json," ".join(r["port"] for r in [d["reset"]] + (d.get("more_resets") or []) if r))
+endif
+RESETS ?= rst_n ctl_rst_n
+RTL_FILES := $(RTL_FILES)
+RTL_INCLUDES := $(RTL_INCLUDES)
+RESETS := $(RESETS)
+
+# kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIBS := $(PLATFORM_DIR)/lib/NLDM
+KIT_LEFS := $(PLATFORM_DIR)/lef
+VTS := RVT LVT SLVT
+corner_libs = $(foreach vt,$(VTS), \
+    $(KIT_LIBS)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(KIT_LIBS)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(KIT_LIBS)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+    $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+
+# The SRAMs have one typical view, which serves both corners. Their libraries
+# come last, because the first library read sets the time unit (ps).
+MACROS := fakeram_256x128 fakeram7_64x256
+MACRO_LIBS := $(foreach macro,$(MACROS),$(KIT_LIBS)/$(macro).lib)
+SLOW_LIBS := $(strip $(call corner_libs,SS) $(MACRO_LIBS))
+FAST_LIBS := $(strip $(call corner_libs,FF) $(MACRO_LIBS))
+
+TECH_LEF := $(KIT_LEFS)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(KIT_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(foreach macro,$(MACROS),$(KIT_LEFS)/$(macro).lef)
+
+# DFFHQx4 has no scan twin, so flops come out as DFFHQN and are swapped for SDFH
+# in the layout. Clock gates come from the RTL alone.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+SLVT_CELLS := *_ASAP7_75t_SL
+SYNTH_SLVT ?= 0
+SYNTH_DONT_USE := $(filter-out ICG*,$(DONT_USE)) $(if $(filter 0,$(SYNTH_SLVT)),$(SLVT_CELLS))
+
+# constraints
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+
+# synthesis
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+SYNTH_SDC := $(SYNTH_DIR)/$(DESIGN).sdc
+SYNTH_SETTINGS = DESIGN=$(DESIGN) SYNTH_DIR=$(SYNTH_DIR) SDC=$(FUNC_SDC) \
+    RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" RESETS="$(RESETS)" \
+    LIB_FILES="$(SLOW_LIBS)" LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+    SYNTH_DONT_USE="$(SYNTH_DONT_USE)"
+SYNTH_ENV = $(SYNTH_SETTINGS) THREADS=$(THREADS)
+
+$(STAMPS)/synth.sha256: $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: $(DESIGN_JSON) is missing or lists none"; exit 1; }
+	@scripts/stage_hash.py $@ $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) \
+	    --text "$(SYNTH_VERSION)" --text '$(SYNTH_SETTINGS)'
+
+$(NETLIST): $(STAMPS)/synth.sha256
+	@mkdir -p $(SYNTH_DIR) $(LOGS)
+	$(SYNTH_ENV) $(SYNTH) 2>&1 | tee $(LOGS)/synth.log
+	cp $(FUNC_SDC) $(SYNTH_SDC)
+
+# Physical stages run flow/<stage>.tcl with this environment:
+#   IN_DB      database of the stage before (empty for the floorplan)
+#   OUT_DB     database that the stage writes
+#   OUT_DEF    DEF of the same design, for OpenROAD and sign-off
+#   NETLIST    synthesized netlist
+#   SDC        functional constraints, read with SCAN_EN_FREE set so that
+#              shift paths are timed and repaired too
+#   SHIFT_SDC  shift constraints
+#   BUILD      the design's build folder
+# and the kit's lists above.
+PNR_ENV = DESIGN=$(DESIGN) BUILD=$(BUILD) NETLIST=$(NETLIST) SDC=$(FUNC_SDC) SCAN_EN_FREE=1 \
+    SHIFT_SDC=$(SHIFT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
+    CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" \
+    FAST_LIBS="$(FAST_LIBS)" DONT_USE="$(DONT_USE)" THREADS=$(THREADS)
+
+# scripts that each stage reads, beside flow/<stage>.tcl
+FLOW_COMMON := flow/settings.tcl flow/lib.tcl
+FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/tracks.tcl flow/macros.tcl \
+    flow/pins.py flow/pdn.tcl
+PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl
+CTS_INPUTS := $(FLOW_COMMON) flow/cts.tcl
+ROUTE_INPUTS := $(FLOW_COMMON) flow/route.tcl
+FINAL_INPUTS := $(FLOW_COMMON) flow/final.tcl
+
+# stage(name, number, database before, scripts)
+define stage
+$(STAMPS)/$(1).sha256: $(3) $(4) $(NETLIST) $(FUNC_SDC) $(SHIFT_SDC) FORCE
+	@scripts/stage_hash.py $$@ $(3) $(4) $(NETLIST) $(FUNC_SDC) $(SHIFT_SDC) \
+	    --text "$$(PNR_VERSION)" --text '$$(PNR_ENV)'
+
+$(BUILD)/$(2)_$(1).odb: $(STAMPS)/$(1).sha256
+	@mkdir -p $(LOGS)
+	$$(PNR_ENV) IN_DB=$(3) OUT_DB=$$@ OUT_DEF=$$(@:.odb=.def) \
+	    $$(PNR) -log $(LOGS)/$(2)_$(1).log flow/$(1).tcl
+
+$(1): $(BUILD)/$(2)_$(1).odb
+endef
+
+$(eval $(call stage,floorplan,1,,$(FLOORPLAN_INPUTS)))
+$(eval $(call stage,place,2,$(BUILD)/1_floorplan.odb,$(PLACE_INPUTS)))
+$(eval $(call stage,cts,3,$(BUILD)/2_place.odb,$(CTS_INPUTS)))
+$(eval $(call stage,route,4,$(BUILD)/3_cts.odb,$(ROUTE_INPUTS)))
+$(eval $(call stage,final,5,$(BUILD)/4_route.odb,$(FINAL_INPUTS)))
+
+# sign-off
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+EARLY_DB ?= $(BUILD)/2_place.def
+
+signoff: final
+	signoff run $(SIGNOFF_CONFIG)
+
+early: $(EARLY_DB)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DB) --out $(BUILD)/early
+
+ci: route early equiv
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# equivalence of a netlist with the RTL, by default the synthesized one
+EQUIV_DIR := $(BUILD)/equiv
+EQUIV_NETLIST ?= $(NETLIST)
+
+equiv: $(EQUIV_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	@mkdir -p $(EQUIV_DIR)/inputs $(LOGS)
+	$(EQUIV_REFERENCE) -o $(EQUIV_DIR)/inputs/reference.v $(RTL_FILES)
+	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/inputs/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
+	printf '%s\n' "$$EQUIV_JOB" > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) job.yaml 2>&1 | tee $(CURDIR)/$(LOGS)/equiv.log
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
+
+.PHONY: synth floorplan place cts route final signoff early ci equiv clean FORCE
+synth: $(NETLIST)

@@ -1,0 +1,30 @@
+include = "signoff/attn_tile.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/attn_tile/synth/attn_tile.v"
+def = "build/attn_tile/5_final.def"
+gds = "build/attn_tile/5_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# the kit's SRAM models OR writes or are empty, so the project's own are used
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after the first placement"
