@@ -212,10 +212,13 @@ for the last rank of a key where a stage spans the key.
      - FP32 multiply by log2(e), RNE
      - softmax_unit
    * - 18
-     - ceiling, running max compare, shift amount
+     - rounding up to 16 fraction bits, ceiling and fraction
      - softmax_unit
-   * - 19 to 20
-     - exponent table and interpolation, p
+   * - 19
+     - running max compare and shift amount, beside the table lookup
+     - softmax_unit
+   * - 20
+     - interpolation and the right shift that gives p
      - softmax_unit
    * - 21 to 22
      - broadcast of p and the shift to every band
