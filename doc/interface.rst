@@ -40,7 +40,7 @@ unchanged until the beat moves, except in reset. The AXI4-Lite port is on
      - in
      - 1
      - south
-     - high in the ``clk`` cycles that end with a ``clk_ctl`` rising edge
+     - marks the ``clk_ctl`` rising edges, one cycle ahead
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 32, 32

@@ -1,0 +1,55 @@
+Integration notes
+=================
+
+These notes are for the chip level, which places 64 copies of ``attn_tile``.
+The ports, registers and transfer rules are in the interface specification
+(*Llanidloes-ATTN interface*). Figures marked as estimates rest on the SRAMs'
+typical-only Liberty views.
+
+Clocks
+------
+
+``clk`` enters at the centre of the south edge. ``clk_ctl`` is made inside the
+tile by gating ``clk`` every other cycle, so the chip supplies no second clock.
+The chip's clock controller drives ``ctl_phase`` to every tile from one
+register, so that all control edges line up with the AXI fabric, which runs on
+the same divided clock. The AXI port's budgets count from ``clk_ctl``, and a
+top-level timing run must create ``clk_ctl`` on the same gate output, with the
+edges 1, 2 and 5 of ``clk``.
+
+Resets
+------
+
+``rst_n`` and ``ctl_rst_n`` are synchronous and are each registered once at
+the tile's edge. The stream partners of ``q_``, ``kv_``, ``desc_``, ``fetch_``
+and ``part_`` must be reset with ``rst_n``, and the AXI interconnect with
+``ctl_rst_n``. The minimum lengths are 4 ``clk`` cycles and 3 ``clk_ctl``
+cycles.
+
+Scan
+----
+
+There are 32 chains from ``scan_in[i]`` to ``scan_out[i]``. The scan flops have
+only an inverted output, so a chain may invert the pattern. ``scan_en`` must
+be held at 0 in functional mode. In shift mode the control clock gate passes
+every ``clk`` edge, and both domains shift at 100 MHz.
+
+Routing and power
+-----------------
+
+The tile uses M1 to M7 for signals. Every third M7 track over the tile is
+left free for the chip's KV distribution bus, and the tile's LEF shows those
+tracks free. The tile's timing is closed with those tracks empty. A bus on
+them adds coupling to the tile's long M7 nets, which the tile's own timing run
+does not include (see the review table, second review, case 4).
+
+The supply pins ``VDD`` and ``VSS`` are M9 straps. The tile's own static drop
+counts against the 2.5% per rail, and the chip's grid drop adds to it, so the
+chip must budget its share of the drop.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the GDS, the abstract LEF, the routed netlist, the SDC
+of each mode, SPEF and Liberty timing views for the SS and FF corners, each
+view from a session with one corner loaded.
