@@ -97,10 +97,12 @@ PNR_ENV = DESIGN=$(DESIGN) BUILD=$(BUILD) NETLIST=$(NETLIST) SDC=$(FUNC_SDC) SCA
 FLOW_COMMON := flow/settings.tcl flow/lib.tcl
 FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/tracks.tcl flow/macros.tcl \
     flow/pins.py flow/pdn.tcl
+SCAN_REPLACE_INPUTS := $(FLOW_COMMON) flow/scan_replace.tcl
+SLICE_PLACE_INPUTS := $(FLOW_COMMON) flow/slice_place.tcl
 PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl
 CTS_INPUTS := $(FLOW_COMMON) flow/cts.tcl
 ROUTE_INPUTS := $(FLOW_COMMON) flow/route.tcl
-FINAL_INPUTS := $(FLOW_COMMON) flow/final.tcl
+FINAL_INPUTS := $(FLOW_COMMON) flow/final.tcl flow/gds.py
 
 # stage(name, number, database before, scripts)
 define stage
@@ -117,14 +119,16 @@ $(1): $(BUILD)/$(2)_$(1).odb
 endef
 
 $(eval $(call stage,floorplan,1,,$(FLOORPLAN_INPUTS)))
-$(eval $(call stage,place,2,$(BUILD)/1_floorplan.odb,$(PLACE_INPUTS)))
-$(eval $(call stage,cts,3,$(BUILD)/2_place.odb,$(CTS_INPUTS)))
-$(eval $(call stage,route,4,$(BUILD)/3_cts.odb,$(ROUTE_INPUTS)))
-$(eval $(call stage,final,5,$(BUILD)/4_route.odb,$(FINAL_INPUTS)))
+$(eval $(call stage,scan_replace,2,$(BUILD)/1_floorplan.odb,$(SCAN_REPLACE_INPUTS)))
+$(eval $(call stage,slice_place,3,$(BUILD)/2_scan_replace.odb,$(SLICE_PLACE_INPUTS)))
+$(eval $(call stage,place,4,$(BUILD)/3_slice_place.odb,$(PLACE_INPUTS)))
+$(eval $(call stage,cts,5,$(BUILD)/4_place.odb,$(CTS_INPUTS)))
+$(eval $(call stage,route,6,$(BUILD)/5_cts.odb,$(ROUTE_INPUTS)))
+$(eval $(call stage,final,7,$(BUILD)/6_route.odb,$(FINAL_INPUTS)))
 
 # sign-off
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-EARLY_DB ?= $(BUILD)/2_place.def
+EARLY_DB ?= $(BUILD)/4_place.def
 
 signoff: final
 	signoff run $(SIGNOFF_CONFIG)
@@ -153,5 +157,6 @@ clean:
 
 FORCE:
 
-.PHONY: synth floorplan place cts route final signoff early ci equiv clean FORCE
+
+.PHONY: synth floorplan scan_replace slice_place place cts route final signoff early ci equiv clean FORCE
 synth: $(NETLIST)

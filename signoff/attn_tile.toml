@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/attn_tile/synth/attn_tile.v"
-def = "build/attn_tile/5_final.def"
-gds = "build/attn_tile/5_final.gds"
+def = "build/attn_tile/7_final.def"
+gds = "build/attn_tile/7_final.gds"
 
 [[mode]]
 name = "func"
