@@ -26,15 +26,15 @@ First review
      - high
      - Two context slots. Every row and every skipped row carries its own tag,
        block id, row, start distance and shift.
-     - bench run ``shift_change``
+     - bench run ``shift_change``: passes
    * - R2
      - A synchronous reset did not reach registers behind a shut clock gate, so
        a drain bank or the descriptor count survived and a partial or fetch
        was repeated.
      - high
      - Every clock gate is open while its domain's reset is active.
-     - bench run ``reset_core`` with the gated groups holding data; four-state
-       run after reset
+     - bench runs ``reset_core`` and ``gated_hold`` with the gated groups
+       holding data: pass; four-state run after reset
    * - R3
      - A ready output could complete a handshake at the edge where the reset
        took effect, and a control reset alone dropped an accepted AXI write.
@@ -43,41 +43,42 @@ First review
        the registered reset is active, the AXI interconnect is reset with
        ``ctl_rst_n``, and ``CTRL.enable`` gates new headers.
      - bench runs ``reset_core``, ``reset_ctl`` and ``reset_both``, with an
-       access in the first cycle after each reset
+       access in the first cycle after each reset: pass
    * - R4
      - M8 straps parallel to the cell rails reached a rail only where a strap
        lay over it, leaving most rows unconnected.
      - high
      - Rails and SRAM supply stripes are joined by stacks where the M9 straps
        cross them. M8 is the horizontal half of the mesh.
-     - sign-off grid and drop checks; the flow's supply connection check
+     - sign-off grid and drop checks, not yet run on a routed layout; the
+       layout tool's grid check passes at placement
    * - R5
      - A 17-beat empty partial made a skipped block cost 272 beats on
        ``part_``, which stalled the lanes behind runs of skipped blocks.
      - medium
      - An empty partial is its header beat alone, and the descriptor queue
        holds a run of skipped blocks without blocking the next fetch.
-     - bench run ``workload`` (``pair_rate_pct``)
+     - bench run ``workload``: 97.8
    * - R6
      - The next group loaded only during the last row, so its first fetch came
        too late and the lanes idled at each group boundary.
      - medium
      - A query row of the next group is written as soon as the current group
        has released it.
-     - bench run ``workload``
+     - bench run ``workload``: 97.8
    * - R7
      - At 16 lanes p reached the PV lanes in cycle 25 or 26.
      - medium
      - The specification gives the 16-lane stage changes. The RTL is built at
        32 lanes only, where the latency is 23 cycles.
-     - RTL assertion on the K read to p latency
+     - RTL assertion on the K read to p latency, active in every bench run
    * - R8
      - The control phase register and its guard, if reset with the core,
        stopped ``clk_ctl`` or ran it at the core rate.
      - medium
      - Both are left out of the resets.
      - bench runs ``reset_core`` with AXI traffic during the reset and
-       ``reset_both``
+       ``reset_both``: pass
 
 Second review
 -------------
@@ -97,14 +98,14 @@ Second review
      - high
      - The start distance and shift are loaded into softmax_unit with each
        row's first key.
-     - bench run ``shift_change``
+     - bench run ``shift_change``: passes
    * - 2
      - A group whose blocks are all skipped never had a first K read, so its
        context and query rows were never released and ``q_`` hung.
      - high
      - A slot and its query rows are released when the group's last
        descriptor has been tested and no computed block is left.
-     - bench run ``all_skipped``
+     - bench run ``all_skipped``: passes
    * - 3
      - V arrives 256 beats after K, so a block started as soon as K was
        present could read stale V.
@@ -112,7 +113,8 @@ Second review
      - A block starts only when all 512 beats of its half are written. The
        gapless fetch latency is about 450 cycles, because the next group's
        rows load two row times ahead.
-     - bench run ``fill_gaps`` with a 600-cycle latency and fill pauses
+     - bench run ``fill_gaps`` with a 600-cycle latency and fill pauses:
+       passes
    * - 4
      - The tile's parasitics leave the reserved M7 tracks empty, while in the
        chip the top's bus runs there and adds coupling to long M7 nets.
