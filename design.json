@@ -66,7 +66,7 @@
       "+test=gated_hold",
       "+test=shift_change",
       "+test=all_skipped",
-      "+test=fill_gaps +latency=600 +pause=3",
+      "+test=fill_gaps +latency=600 +pause=3 +pause_last=700 +q_gap=8",
       "+test=workload +latency=256"
     ]
   },

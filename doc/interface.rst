@@ -253,7 +253,8 @@ A write of 1 clears the bit at the first ``clk`` edge after the ``clk_ctl``
 edge that commits the write, and a NaN code accepted at the committing edge
 or one ``clk`` cycle before it leaves the bit set. ``STATUS.idle`` follows the
 core's state one cycle late. A write to ``PERF_CLEAR`` clears the counters
-whatever its strobes.
+whatever its strobes, at the first ``clk`` edge after the ``clk_ctl`` edge
+that commits the write.
 
 ``STATUS.nan`` and the counters are in the core domain. They are cleared by
 ``rst_n`` and not by ``ctl_rst_n``. When a NaN code arrives in the same cycle as

@@ -254,6 +254,14 @@ def codes_pairs(rng):
     return np.array(keys, dtype=np.uint8)
 
 
+NEAR_NAN = [0x7F ^ 1 << bit for bit in range(7)]
+
+
+def near_nan(rng, index):
+    """A code one bit away from NaN in bits 6:0, chosen by index, with a random sign."""
+    return NEAR_NAN[index % 7] | rng.choice([0x00, 0x80])
+
+
 SUBNORMALS = [0x01, 0x02, 0x03, 0x04, 0x05, 0x06, 0x07, 0x81, 0x82, 0x83, 0x84, 0x85, 0x86, 0x87]
 
 
@@ -312,6 +320,8 @@ def build_formats():
     case.add_group(Group(case.new_number(16), 9, rows, 0, (1 << 32) - 1),
                    [Descriptor(all_codes, LARGEST_D, 9)], ["far"])
 
+    carry_row, carry_block, carry_descriptor = carry_ties(case)
+
     result = case.run()
     q_codes = {int(c) for g in case.groups for row in g.rows for c in row}
     k_codes = {int(c) for b in case.blocks.values() for c in b[0].ravel()}
@@ -320,7 +330,54 @@ def build_formats():
     assert result.nan
     assert result.ties["score"] >= 2 and result.ties["add"] >= 1, result.ties
     assert result.ties["sum"] + result.ties["output"] >= 1, result.ties
+
+    # rounding those ties up must change the partial
+    k_values, v_values = (model.decode(codes) for codes in case.blocks[carry_block])
+    q_values = model.decode(carry_row)
+    exact = model.row_partial(q_values, k_values, v_values, carry_descriptor.distance, 0)
+    plain_add = model.fp32_add
+    model.fp32_add = add_carry_ties_up
+    try:
+        changed = model.row_partial(q_values, k_values, v_values, carry_descriptor.distance, 0)
+    finally:
+        model.fp32_add = plain_add
+    assert model.partial_fp32(exact) != model.partial_fp32(changed)
     return case
+
+
+def carry_ties(case):
+    """A row whose bias adds all end in a tie after a carry into the next binade.
+
+    Every key scores -(7 * 2^15 * 51200 + 2^10) units of 2^-18, a 24-bit
+    significand ending in binary 01, and the distances are integers from
+    30,000, so each sum is an odd multiple of the guard bit and rounds down
+    to an even significand.
+    """
+    rng = case.rng
+    row = [0x7E] * 100 + [0x00] * 27 + [0x18]
+    k_codes = np.zeros((128, 128), dtype=np.uint8)
+    k_codes[:, :100] = 0xB8
+    k_codes[:, 127] = 0x98
+    block = case.add_block(k_codes, gaussian_matrix(rng, 1.0))
+    descriptor = Descriptor(block, 127 + 30000, model.key_exponent(k_codes))
+    case.add_group(Group(case.new_number(16), 0, [row], 0, 0), [descriptor], ["far"])
+    return row, block, descriptor
+
+
+def add_carry_ties_up(a, b):
+    """FP32 add that rounds a tie away from zero when the sum carries."""
+    a_numerator, a_exponent = model.fp32_parts(a)
+    b_numerator, b_exponent = model.fp32_parts(b)
+    exponent = min(a_exponent, b_exponent)
+    a_aligned = a_numerator << (a_exponent - exponent)
+    b_aligned = b_numerator << (b_exponent - exponent)
+    total = a_aligned + b_aligned
+    bits, tie = model.round_fp32(total, exponent)
+    carry = ((a_aligned < 0) == (b_aligned < 0)
+             and abs(total).bit_length() > max(abs(a_aligned).bit_length(), abs(b_aligned).bit_length()))
+    if tie and carry and abs(total) >> (abs(total).bit_length() - 24) & 1 == 0:
+        bits += 1
+    return bits, tie
 
 
 # random traffic
@@ -430,7 +487,38 @@ def build_fill_gaps():
     kinds = ["diag", "far", "skip", "diag", "far", "diag"]
     group, descriptors = case.group(case.rows(2, 0.3), 8, 2000, 3, kinds, 0.0, 2.0, 4.0)
     case.group(case.rows(1, 0.3), 1, 0, 3, ["diag", "diag"], 0.0, 2.0, 4.0)
+    rows = case.rows(2, 0.3) + case.rows(1, 1.0)
+    last_group, last_descriptors = case.group(rows, 5, 0, 3, ["edge", "diag"], 0.0, 2.0, 4.0)
     case.run()
+
+    # the edge block turns on the norm of the last row alone
+    assert case.kinds[-2:] == ["edge", "diag"]
+    norms = [int(np.abs(model.decode(row)).sum()) for row in rows]
+    assert norms[-1] > max(norms[:-1])
+    edge = last_descriptors[0]
+    assert model.skip_reason(max(norms[:-1]), edge.kexp, last_group.kexp_diag, edge.distance,
+                             last_group.shift, last_group.margin, len(rows)) == "bound"
+
+    # a block started before its last fill beat must show the stale beat in
+    # row 0, whose key 127 is read about 531 cycles after the start
+    owners = [g for g, members in zip(case.groups, model.split_groups(case.groups, case.descriptors))
+              for _ in members]
+    computed = [(owner, d) for owner, d, reason in zip(owners, case.descriptors, case.result.reasons)
+                if reason is None]
+    changed = False
+    for index in range(2, len(computed)):
+        owner, current = computed[index]
+        k_codes, v_codes = case.blocks[current.block]
+        stale = case.blocks[computed[index - 2][1].block][1]
+        mixed = v_codes.copy()
+        mixed[127, 64:] = stale[127, 64:]
+        values = model.decode(owner.rows[0])
+        good = model.row_partial(values, model.decode(k_codes), model.decode(v_codes), current.distance,
+                                 owner.shift)
+        bad = model.row_partial(values, model.decode(k_codes), model.decode(mixed), current.distance,
+                                owner.shift)
+        changed |= model.partial_fp32(good) != model.partial_fp32(bad)
+    assert changed
 
     # stale K or V of either earlier buffer must change the partials
     computed = [d for d, kind in zip(descriptors, kinds) if kind in COMPUTED_KINDS]
@@ -469,16 +557,40 @@ def build_gated_hold():
     case = Case("gated_hold", 1010)
     case.group(case.rows(4, 0.1), 5, 100, 2, ["diag", "skip", "masked", "skip", "far", "skip"])
     case.group(case.rows(4, 0.1), 9, 0, 2, ["skip", "diag"])
+
+    # codes one bit away from NaN at every byte of row beats and fill beats
+    rng = case.rng
+    rows = [[near_nan(rng, 4 * row + d // 32 + d % 32) for d in range(128)] for row in range(2)]
+    _, descriptors = case.group(rows, 3, 0, 2, ["skip", "masked", "over"] * 6 + ["diag"])
+    v_codes = case.blocks[descriptors[-1].block][1]
+    for key in range(7):
+        v_codes[key] = [near_nan(rng, key + d) for d in range(128)]
     case.fill_spare_bits()
     case.run()
     assert not case.result.nan
+
+    # the queue fills behind the second computed block, which runs at the reset
+    second = [index for index, reason in enumerate(case.result.reasons) if reason is None][1]
+    assert len(case.descriptors) - second > 16
     return case
 
 
 def build_axil():
     case = Case("axil", 404)
+    rng = case.rng
     case.group(case.rows(1, 0.3), 2, 0, 3, ["diag"])
+
+    # NaN codes in every row beat and in the first four fill beats
+    rows = case.rows(4, 0.3)
+    for row in rows:
+        for word in range(4):
+            row[32 * word + rng.randrange(32)] = rng.choice([0x7F, 0xFF])
+    _, descriptors = case.group(rows, 4, 0, 3, ["diag", "skip"])
+    k_codes = case.blocks[descriptors[0].block][0]
+    for beat in range(4):
+        k_codes[beat // 2, 64 * (beat % 2) + rng.randrange(64)] = rng.choice([0x7F, 0xFF])
     case.run()
+    assert case.result.nan and case.result.computed == 2
     return case
 
 

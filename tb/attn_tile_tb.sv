@@ -8,6 +8,8 @@ module attn_tile_tb;
   int      latency = 64;
   int      pause = 0;
   int      pause_max = 100;
+  int      pause_last = 0;
+  int      q_gap = 0;
   real     period_ns = 0.833;
   realtime high_time = 0.417;
   realtime low_time = 0.416;
@@ -119,6 +121,11 @@ module attn_tile_tb;
   int           group_rows [0:MAX_GROUPS-1];
   logic [15:0]  group_tag [0:MAX_GROUPS-1];
   logic [31:0]  fetch_expected [0:MAX_DESCRIPTORS-1];
+  int           group_first_beat [0:MAX_GROUPS-1];
+  int           group_part_end [0:MAX_GROUPS-1];
+  int           group_pairs [0:MAX_GROUPS-1];
+  int           group_computed [0:MAX_GROUPS-1];
+  int           group_rows_through [0:MAX_GROUPS-1];
   int n_groups = 0;
   int n_q = 0;
   int n_desc = 0;
@@ -148,6 +155,23 @@ module attn_tile_tb;
   int   last_progress = 0;
   int   cycle_limit = 1000000;
   logic finishing = 1'b0;
+
+  // directed stream timing
+  int   q_limit = MAX_Q_BEATS;
+  int   q_release = 0;
+  int   kv_limit = MAX_BLOCKS * 512;
+  int   kv_release = 0;
+  int   q_fire_cycle = -1;
+  int   kv_fire_cycle = -1;
+  int   write_commit_cycle = -1;
+
+  // performance counters since the last core reset or clear
+  logic perf_since_reset = 1'b1;
+  int   pairs_cleared = 0;
+  int   computed_cleared = 0;
+  logic part_hold_used = 1'b0;
+  int   header_check_group = -1;
+  logic check_busy = 1'b0;
 
   // register model
   logic [31:0] model_ctrl = '0;
@@ -182,6 +206,10 @@ module attn_tile_tb;
     .stall(stall),
     .pause(pause),
     .pause_max(pause_max),
+    .pause_last(pause_last),
+    .beat_limit(kv_limit),
+    .release_cycle(kv_release),
+    .now(cycle),
     .seed(seed),
     .throttle(fetch_throttle),
     .accepted(fetch_accepted),
@@ -295,14 +323,26 @@ module attn_tile_tb;
   logic q_fire = 1'b0;
   logic q_after_reset = 1'b1;
   logic q_first_seen = 1'b0;
+  int   q_gap_beat = -1;
+  int   q_gap_left = 0;
 
+  function automatic logic q_group_end(int beat);
+    return beat + 1 >= n_q || q_is_header[beat + 1];
+  endfunction
+
+  // With q_gap set, the last beat of each group follows a gap of that many
+  // cycles.
   always @(negedge clk) begin
     if (partner_reset) begin
       q_valid = 1'b0;
+      q_data = '1;
       q_fire = 1'b0;
       q_next = 0;
       q_next_group = 0;
       q_after_reset = 1'b1;
+      q_gap_beat = -1;
+      q_gap_left = 0;
+      header_check_group = -1;
     end else begin
       if (q_fire) begin
         if (q_is_header[q_next]) q_next_group = q_next_group + 1;
@@ -311,12 +351,19 @@ module attn_tile_tb;
         q_fire = 1'b0;
       end
       q_state = next_state(q_state);
-      if (!q_valid && streams_on && !q_hold && q_next < n_q)
-        if (q_after_reset || (q_state % 100) >= stall)
+      if (!q_valid && streams_on && !q_hold && q_next < n_q && q_next < q_limit && cycle >= q_release) begin
+        if (q_gap > 0 && q_gap_beat != q_next && !q_is_header[q_next] && q_group_end(q_next)) begin
+          q_gap_beat = q_next;
+          q_gap_left = q_gap;
+        end
+        if (q_gap_left > 0)
+          q_gap_left--;
+        else if (q_after_reset || (q_state % 100) >= stall)
           if (!q_is_header[q_next] || regs_group == q_next_group || model_ctrl[0] == 1'b0)
             q_valid = 1'b1;
+      end
       q_after_reset = 1'b0;
-      q_data = q_valid ? q_mem[q_next] : {8{q_state}};
+      q_data = q_valid ? q_mem[q_next] : {8{q_state[31:8], 8'hFF}};
     end
   end
 
@@ -359,7 +406,10 @@ module attn_tile_tb;
         || (fetch_valid === 1'b1 && fetch_ready === 1'b1) || (part_valid === 1'b1 && part_ready === 1'b1))
       last_progress = cycle;
 
+    if (q_fire) q_fire_cycle = cycle + 1;
+    if (kv_valid === 1'b1 && kv_ready === 1'b1) kv_fire_cycle = cycle + 1;
     if (q_fire && q_is_header[q_next]) begin
+      header_check_group = q_next_group;
       if (model_ctrl[0] !== 1'b1)
         fail($sformatf("q_: header of group %0d taken while CTRL.enable is 0", q_next_group));
       else if (regs_group != q_next_group)
@@ -413,6 +463,7 @@ module attn_tile_tb;
       REG_MARGIN:
         for (int b = 0; b < 4; b++)
           if (strb[b]) model_margin[8 * b +: 8] = data[8 * b +: 8];
+      REG_PERF_CLEAR: perf_since_reset = 1'b0;
       default: ;
     endcase
   endtask
@@ -617,6 +668,7 @@ module attn_tile_tb;
       if (!applied && aw_done && w_done) begin
         applied = 1'b1;
         wedge = ctl_edges;
+        write_commit_cycle = cycle;
         model_write(waddr, wdata, wstrb);
         expect_b = 1'b1;
         axi_write_waiting = 1'b1;
@@ -797,6 +849,38 @@ module attn_tile_tb;
     end
   end
 
+  // A header is taken only while at most one earlier group is held, and a
+  // group with computed rows is held until its last computed row has been
+  // issued. PERF_READS read after the header bounds the rows issued so far.
+  initial begin : slot_check
+    int          group;
+    int          resets_before;
+    int          issued;
+    int          held;
+    logic [31:0] reads;
+    logic        done;
+    forever begin
+      @(negedge clk);
+      if (header_check_group < 0) continue;
+      group = header_check_group;
+      header_check_group = -1;
+      if (group < 2 || !sequencer_on || regs_hold || finishing || ctl_reset_seen() || !perf_since_reset)
+        continue;
+      check_busy = 1'b1;
+      resets_before = core_resets;
+      read_reg(REG_PERF_READS, reads, done);
+      check_busy = 1'b0;
+      if (!done || core_resets != resets_before || !perf_since_reset) continue;
+      issued = (int'(reads) + 128 * 128 / lanes - 1) / (128 * 128 / lanes);
+      held = 0;
+      for (int g = 0; g < group; g++)
+        if (group_computed[g] > 0 && group_rows_through[g] > issued) held++;
+      if (held > 1)
+        fail($sformatf("q_: header of group %0d taken while %0d earlier groups still had computed rows to issue (PERF_READS %0d, at most %0d rows issued)",
+                       group, held, reads, issued));
+    end
+  end
+
   // watchdog and early stop
   always @(negedge clk) begin
     if (streams_on && !finishing && cycle - last_progress > 30000 + 4 * latency) begin
@@ -860,6 +944,7 @@ module attn_tile_tb;
       group_rows[group] = rows;
       group_tag[group] = q_mem[beat][31:16];
       q_is_header[beat] = 1'b1;
+      group_first_beat[group] = beat;
       for (int k = 1; k <= 4 * rows && beat + k < MAX_Q_BEATS; k++) q_is_header[beat + k] = 1'b0;
       beat += 1 + 4 * rows;
       group++;
@@ -883,6 +968,11 @@ module attn_tile_tb;
     n_skipped = 0;
     n_pairs = 0;
     n_fetch_expected = 0;
+    for (int g = 0; g < n_groups; g++) begin
+      group_part_end[g] = 0;
+      group_pairs[g] = 0;
+      group_computed[g] = 0;
+    end
     for (int d = 0; d < n_desc && errors == 0; d++) begin
       group = desc_group[d];
       if (group >= n_groups) break;
@@ -915,9 +1005,17 @@ module attn_tile_tb;
       end else begin
         n_computed++;
         n_pairs += group_rows[group] * 128;
+        group_pairs[group] += group_rows[group] * 128;
+        group_computed[group]++;
         fetch_expected[n_fetch_expected] = desc_mem[d][31:0];
         n_fetch_expected++;
       end
+      group_part_end[group] = part;
+    end
+    rows = 0;
+    for (int g = 0; g < n_groups; g++) begin
+      rows += group_pairs[g] / 128;
+      group_rows_through[g] = rows;
     end
     if (part != n_part || n_computed != config_mem[7] || n_skipped != config_mem[8] || n_pairs != config_mem[5])
       fail($sformatf("case: walk gives %0d part beats, %0d computed, %0d skipped, %0d pairs; config gives %0d, %0d, %0d, %0d",
@@ -948,6 +1046,7 @@ module attn_tile_tb;
     logic q_allowed;
     do @(negedge clk); while (rst_core_model);
     core_reset_end_cycle = cycle;
+    perf_since_reset = 1'b1;
     @(posedge strobe);
     q_allowed = streams_on && !q_hold && n_q > 0
                 && (regs_group == 0 || model_ctrl[0] == 1'b0);
@@ -1037,7 +1136,7 @@ module attn_tile_tb;
   task automatic pause_registers();
     regs_hold = 1'b1;
     bg_on = 1'b0;
-    wait (!seq_busy && !bg_busy);
+    wait (!seq_busy && !bg_busy && !check_busy);
   endtask
 
   task automatic resume_registers();
@@ -1070,8 +1169,7 @@ module attn_tile_tb;
 
   // gated_hold run
   task automatic run_gated_hold();
-    int    start;
-    string queue;
+    int start;
 
     // the third fetch comes once block 0 is done, so block 1 is computing
     // and a fill is in flight when part_ready falls
@@ -1081,11 +1179,12 @@ module attn_tile_tb;
     repeat (latency + 40) @(negedge clk);
     fetch_throttle = 1'b1;
     part_hold = 1'b1;
+    part_hold_used = 1'b1;
     repeat (700) @(negedge clk);
-    queue = "not full";
-    if (desc_valid && !desc_ready) queue = "full";
-    $display("cycle %0d: part_ready held low 700 cycles with the fill slowed; desc_ready %b (queue %s), kv beats %0d, fetches %0d, part beats %0d",
-             cycle, desc_ready, queue, kv_beats_sent, fetch_seen, part_received);
+    $display("cycle %0d: part_ready held low 700 cycles with the fill slowed; desc_ready %b with %0d of %0d descriptors taken, kv beats %0d, fetches %0d, part beats %0d",
+             cycle, desc_ready, desc_next, n_desc, kv_beats_sent, fetch_seen, part_received);
+    if (!(desc_valid && desc_ready === 1'b0))
+      fail("bench: the descriptor queue was not full when part_ready had been held low for 700 cycles");
     pause_registers();
     wait_phase(1'b1);
     $display("cycle %0d: core reset of 80 cycles with AXI traffic inside it", cycle);
@@ -1244,6 +1343,144 @@ module attn_tile_tb;
     resume_registers();
   endtask
 
+  // axil run: group 0 alone, a counter clear with the tile idle, then the
+  // row and fill beats of group 1 one at a time against STATUS.nan clears
+  int nan_race_met [2][4];
+
+  task automatic run_axil_phases();
+    int          start;
+    logic [31:0] window;
+
+    for (int step = 0; step < 8; step++) nan_race_met[step / 4][step % 4] = 0;
+    start = cycle;
+    while (part_received < group_part_end[0] && cycle - start < 20000) @(negedge clk);
+    repeat (100) @(negedge clk);
+    clear_counters(group_pairs[0] * 128 / lanes, stall == 0 && group_computed[0] == 1, window);
+    pairs_cleared = group_pairs[0];
+    computed_cleared = group_computed[0];
+
+    q_limit = group_first_beat[1] + 1;
+    start = cycle;
+    while (q_next <= group_first_beat[1] && cycle - start < 20000) @(negedge clk);
+    for (int step = 0; step < 8; step++) begin
+      if (step == 4) begin
+        q_limit = MAX_Q_BEATS;
+        start = cycle;
+        while (fetch_accepted < group_computed[0] + 1 && cycle - start < 20000) @(negedge clk);
+        repeat (latency + 8) @(negedge clk);
+      end
+      nan_race(step >= 4, step % 4 - 2);
+    end
+    kv_limit = MAX_BLOCKS * 512;
+
+    for (int step = 0; step < 8; step++)
+      if (nan_race_met[step / 4][step % 4] == 0)
+        fail($sformatf("bench: no NaN beat on %s was accepted %0d cycles from the clk_ctl edge of a STATUS.nan clear",
+                       step >= 4 ? "kv" : "q", step % 4 - 2));
+  endtask
+
+  // One NaN beat is released so that it is accepted offset cycles from the
+  // clk_ctl edge at which a write of 1 to STATUS.nan commits. The bit ends
+  // clear only for a beat accepted two or more cycles before that edge.
+  task automatic nan_race(input logic on_kv, input int offset);
+    logic [1:0]  bresp;
+    logic [1:0]  rresp;
+    logic [31:0] rdata;
+    logic [31:0] rexpect;
+    int          wedge;
+    int          redge;
+    logic        done;
+    int          base;
+    int          accepted;
+    int          met;
+    logic [31:0] status;
+    string       port;
+
+    port = on_kv ? "kv_" : "q_";
+    lock_axi();
+    wait_phase(1'b1);
+    base = cycle + 2;
+    q_fire_cycle = -1;
+    kv_fire_cycle = -1;
+    if (on_kv) begin
+      kv_limit = kv_beats_sent + 1;
+      kv_release = base + 1 + offset;
+    end else begin
+      q_limit = q_next + 1;
+      q_release = base + 1 + offset;
+    end
+    repeat (2) @(negedge clk);
+    axi_access(1'b1, 1'b1, REG_STATUS, 32'h1, 4'h1, 0, 0, 1'b0, '0, 0,
+               bresp, rresp, rdata, rexpect, wedge, redge, done);
+    repeat (8) @(negedge clk);
+    accepted = on_kv ? kv_fire_cycle : q_fire_cycle;
+    if (!done || accepted < 0) begin
+      fail($sformatf("bench: NaN race on %s at offset %0d did not complete", port, offset));
+    end else begin
+      met = accepted - write_commit_cycle;
+      if (met >= -2 && met <= 1) nan_race_met[on_kv][met + 2]++;
+      axi_read(1'b0, REG_STATUS, status, done);
+      $display("cycle %0d: %s NaN beat accepted %0d cycles from the STATUS.nan clear, STATUS %h",
+               cycle, port, met, status);
+      if (!done)
+        fail("s_axi: read of STATUS did not finish");
+      else if (status[0] !== (met >= -1))
+        fail($sformatf("STATUS.nan is %b after a %s NaN beat accepted %0d cycles from the clk_ctl edge of its clear",
+                       status[0], port, met));
+    end
+    unlock_axi();
+  endtask
+
+  // Both counters are read against the K read cycles expected, then
+  // PERF_CLEAR is written with no strobes, and a read of PERF_READS at the
+  // next clk_ctl edge must see the clear. With one computed block and
+  // part_ready never low, the rows run back to back and PERF_WINDOW equals
+  // PERF_READS.
+  task automatic clear_counters(input int reads, input logic exact, output logic [31:0] window);
+    logic [1:0]  bresp;
+    logic [1:0]  rresp;
+    logic [31:0] rdata;
+    logic [31:0] rexpect;
+    int          wedge;
+    int          redge;
+    logic        done;
+    logic        clear;
+    logic [31:0] seen;
+    string       kind;
+
+    window = '0;
+    seen = '0;
+    kind = exact ? "exact" : "bounded";
+    lock_axi();
+    for (int index = 0; index < 4; index++) begin
+      clear = index == 2;
+      axi_access(1'b0, clear, REG_PERF_CLEAR, 32'h0, 4'h0, 0, 0, 1'b1,
+                 index % 2 ? REG_PERF_WINDOW : REG_PERF_READS, clear ? 1 : 0,
+                 bresp, rresp, rdata, rexpect, wedge, redge, done);
+      if (!done || rresp !== RESP_OKAY || (clear && bresp !== RESP_OKAY)) begin
+        fail($sformatf("s_axi: performance counter access %0d did not finish with OKAY", index));
+      end else if (index == 0) begin
+        seen = rdata;
+        if (rdata !== reads) fail($sformatf("PERF_READS %0d, expected %0d K read cycles", rdata, reads));
+      end else if (index == 1) begin
+        window = rdata;
+        $display("PERF_READS %0d of %0d expected, PERF_WINDOW %0d (%s), cycles since the last core reset %0d",
+                 seen, reads, window, kind, cycle - core_reset_end_cycle);
+        if (exact && window !== reads)
+          fail($sformatf("PERF_WINDOW %0d, expected %0d for one block with its rows back to back", window, reads));
+        if (reads > 0 && (window < reads || window > cycle - core_reset_end_cycle))
+          fail($sformatf("PERF_WINDOW %0d is outside %0d to %0d", window, reads, cycle - core_reset_end_cycle));
+      end else if (clear && redge != wedge + 1) begin
+        fail($sformatf("bench: PERF_READS read at clk_ctl edge %0d, not the edge after the PERF_CLEAR write (%0d)",
+                       redge, wedge));
+      end else if (rdata !== '0) begin
+        fail($sformatf("%s reads %0d after PERF_CLEAR%s", index == 2 ? "PERF_READS" : "PERF_WINDOW", rdata,
+                       clear ? ", at the next clk_ctl edge" : ""));
+      end
+    end
+    unlock_axi();
+  endtask
+
   // register checks
   task automatic check_reset_values();
     expect_reg(REG_ID, ID_VALUE, '1);
@@ -1378,14 +1615,15 @@ module attn_tile_tb;
   // end of run
   task automatic end_checks();
     logic [31:0] status;
-    logic [31:0] reads;
     logic [31:0] window;
     logic        done;
     real         rate;
+    int          expected_reads;
+    logic        exact_window;
 
     repeat (300) @(negedge clk);
     bg_on = 1'b0;
-    wait (!bg_busy);
+    wait (!bg_busy && !check_busy);
     if (fetch_seen != n_fetch_expected)
       fail($sformatf("fetch_: %0d requests since the last core reset, expected %0d computed blocks",
                      fetch_seen, n_fetch_expected));
@@ -1395,14 +1633,9 @@ module attn_tile_tb;
     read_reg(REG_STATUS, status, done);
     if (!done || status[2:0] !== {1'b1, 1'b0, nan_expected})
       fail($sformatf("STATUS reads %h at the end, expected idle 1, busy 0, nan %0d", status, nan_expected));
-    read_reg(REG_PERF_READS, reads, done);
-    read_reg(REG_PERF_WINDOW, window, done);
-    $display("pairs %0d, PERF_READS %0d, PERF_WINDOW %0d, cycles since the last core reset %0d",
-             n_pairs, reads, window, cycle - core_reset_end_cycle);
-    if (reads !== n_pairs * 128 / lanes)
-      fail($sformatf("PERF_READS %0d, expected %0d K read cycles", reads, n_pairs * 128 / lanes));
-    if (n_pairs > 0 && (window < reads || window > cycle - core_reset_end_cycle))
-      fail($sformatf("PERF_WINDOW %0d is outside %0d to %0d", window, reads, cycle - core_reset_end_cycle));
+    expected_reads = (n_pairs - pairs_cleared) * 128 / lanes;
+    exact_window = stall == 0 && !part_hold_used && n_computed - computed_cleared == 1;
+    clear_counters(expected_reads, exact_window, window);
     if (test_name == "workload") begin
       rate = window > 0 ? 100.0 * n_pairs * 128.0 / (lanes * window) : 0.0;
       $display("FIGURE pair_rate_pct %0.1f", rate);
@@ -1415,11 +1648,6 @@ module attn_tile_tb;
       set_reg(REG_STATUS, 32'h1, 4'hF);
       expect_reg(REG_STATUS, 32'h0, 32'h1);
     end
-
-    // counters clear
-    set_reg(REG_PERF_CLEAR, 32'h0, 4'hF);
-    expect_reg(REG_PERF_READS, 32'h0, '1);
-    expect_reg(REG_PERF_WINDOW, 32'h0, '1);
 
     check_reg(REG_ID);
     check_reg(REG_CTRL);
@@ -1439,11 +1667,13 @@ module attn_tile_tb;
     pause = plusarg_int("pause", test_name == "fill_gaps" ? 3 : 0);
     pause_max = plusarg_int("pause_max", 100);
     if (pause_max < 1) pause_max = 1;
+    pause_last = plusarg_int("pause_last", 0);
+    q_gap = plusarg_int("q_gap", 0);
     q_state = seed_state(seed, 1);
     desc_state = seed_state(seed, 2);
     axi_state = seed_state(seed, 6);
-    $display("test %s, seed %0d, stall %0d%%, fetch latency %0d, fill pauses %0d%% up to %0d cycles",
-             test_name, seed, stall, latency, pause, pause_max);
+    $display("test %s, seed %0d, stall %0d%%, fetch latency %0d, fill pauses %0d%% up to %0d cycles, %0d before a block's last beat, query gap %0d",
+             test_name, seed, stall, latency, pause, pause_max, pause_last, q_gap);
 
     load_case();
     cycle_limit = 200000 + 16 * (4 * n_pairs + 2 * (n_part + n_q + n_desc) + (latency + 600) * (n_computed + n_groups))
@@ -1466,6 +1696,10 @@ module attn_tile_tb;
     if (test_name == "axil") begin
       register_tests();
       bg_gap = 24;
+      if (n_groups > 1) begin
+        q_limit = group_first_beat[1];
+        kv_limit = 512 * group_computed[0];
+      end
     end
 
     // traffic
@@ -1481,7 +1715,8 @@ module attn_tile_tb;
     enable_wanted = 1'b1;
     bg_on = 1'b1;
 
-    if (test_name == "gated_hold") run_gated_hold();
+    if (test_name == "axil" && n_groups > 1) run_axil_phases();
+    else if (test_name == "gated_hold") run_gated_hold();
     else if (test_name == "reset_core") run_reset_core();
     else if (test_name == "reset_ctl") run_reset_ctl();
     else if (test_name == "reset_both") run_reset_both();

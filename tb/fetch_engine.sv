@@ -13,6 +13,10 @@ module fetch_engine (
   input  int           stall,
   input  int           pause,
   input  int           pause_max,
+  input  int           pause_last,
+  input  int           beat_limit,
+  input  int           release_cycle,
+  input  int           now,
   input  int unsigned  seed,
   input  logic         throttle,
   output int           accepted,
@@ -34,6 +38,7 @@ module fetch_engine (
   int   beat = 0;
   int   cycle = 0;
   int   pause_left = 0;
+  logic last_paused = 1'b0;
 
   int unsigned ready_state = 0;
   int unsigned valid_state = 0;
@@ -98,9 +103,11 @@ module fetch_engine (
       seeded = 1'b1;
     end
     cycle++;
+    // Data beside a low valid carries NaN codes, which the tile must ignore.
     if (partner_reset) begin
       fetch_ready = 1'b0;
       kv_valid = 1'b0;
+      kv_data = '1;
       kv_fire = 1'b0;
       accepted = 0;
       answered = 0;
@@ -109,6 +116,7 @@ module fetch_engine (
       head = 0;
       beat = 0;
       pause_left = 0;
+      last_paused = 1'b0;
       after_reset = 1'b1;
     end else begin
       ready_state = next_state(ready_state);
@@ -122,14 +130,21 @@ module fetch_engine (
         beat++;
         if (beat == 512) begin
           beat = 0;
+          last_paused = 1'b0;
           head = (head + 1) % 4;
           outstanding--;
           answered++;
         end
       end
 
-      if (!kv_valid && outstanding > 0 && cycle >= entry_start[head]) begin
+      // beats from beat_limit on wait, and none goes before release_cycle
+      if (!kv_valid && outstanding > 0 && cycle >= entry_start[head] && beats_sent < beat_limit
+          && now >= release_cycle) begin
         valid_state = next_state(valid_state);
+        if (beat == 511 && pause_last > 0 && !last_paused) begin
+          last_paused = 1'b1;
+          pause_left = pause_last;
+        end
         if (pause_left > 0) begin
           pause_left--;
         end else if (pause > 0 && (valid_state % 1000) < 10 * pause) begin
@@ -142,7 +157,7 @@ module fetch_engine (
       if (kv_valid)
         kv_data = kv[512 * entry_block[head] + beat];
       else
-        kv_data = {16{valid_state}};
+        kv_data = {16{valid_state[31:8], 8'h7F}};
     end
   end
 
