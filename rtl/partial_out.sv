@@ -252,16 +252,25 @@ module partial_out #(
 
   assign part_valid = beat_valid & ~rst;
 
+  // part_last is reset so that no control output is unknown after reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      part_last <= 1'b0;
+    end else if (header_load) begin
+      part_last <= head_empty;
+    end else if (pipe_valid[2]) begin
+      part_last <= beat == 4'd15;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (header_load) begin
-      part_last <= head_empty;
       if (head_empty) begin
         part_data <= {128'd0, 32'd0, INT32_MIN, 11'd0, 1'b1, head[3:0], head[35:4], head[51:36]};
       end else begin
         part_data <= {128'd0, sum_fp32, result_max, 11'd0, 1'b0, head[3:0], head[35:4], head[51:36]};
       end
     end else if (pipe_valid[2]) begin
-      part_last <= beat == 4'd15;
       case (pipe_pair[2])
         2'd0: part_data[63:0] <= {converted[1], converted[0]};
         2'd1: part_data[127:64] <= {converted[1], converted[0]};
