@@ -136,8 +136,15 @@ signoff: final
 early: $(EARLY_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DB) --out $(BUILD)/early
 
-ci: route early equiv
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+# continuous integration: the RTL checks, the flow through detailed routing,
+# the early constraint check on the placed design, the project's own checks
+# and equivalence of the synthesized netlist
+ci: route
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_rtl
+	$(MAKE) early
+	$(MAKE) check-floorplan check-cells CHECK_DEF=$(BUILD)/4_place.def
+	$(MAKE) check-xprop check-scan
+	$(MAKE) equiv
 
 # equivalence of a netlist with the RTL, by default the synthesized one
 EQUIV_DIR := $(BUILD)/equiv
@@ -160,3 +167,6 @@ FORCE:
 
 .PHONY: synth floorplan scan_replace slice_place place cts route final signoff early ci equiv clean FORCE
 synth: $(NETLIST)
+
+include tools/checks.mk
+include mk/checks.mk

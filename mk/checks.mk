@@ -1,0 +1,143 @@
+# inputs, from the flow's build folder
+CHECK_DIR := $(BUILD)/checks
+CHECK_DEF ?= $(BUILD)/4_place.def
+CLOCK_DEF ?= $(BUILD)/5_cts.def
+SCAN_DEF ?= $(CHECK_DEF)
+CELLS_DESIGN ?= $(CHECK_DEF)
+XPROP_NETLIST ?= $(NETLIST)
+FLOORPLAN_RECORD ?= $(BUILD)/floorplan.json
+SCAN_CHAINS ?= $(BUILD)/scan_chains.csv
+LANE_REGISTERS ?= $(BUILD)/lane_registers.csv
+
+OPENROAD_PYTHON = openroad -python -no_init -no_splash -exit
+LEF_OPTIONS = $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
+FLOORPLAN_CHECK = $(OPENROAD_PYTHON) scripts/check_floorplan.py $(LEF_OPTIONS) --floorplan $(FLOORPLAN_RECORD) \
+    --scan-chains $(SCAN_CHAINS) --lane-registers $(LANE_REGISTERS)
+CLOCK_CHECK = $(OPENROAD_PYTHON) scripts/check_clock.py $(LEF_OPTIONS) $(addprefix --liberty ,$(SLOW_LIBS)) \
+    --sdc $(FUNC_SDC) --rc $(PLATFORM_DIR)/setRC.tcl
+
+# The kit models its cells in RVT only. The LVT and SLVT cells get copies
+# under their own names, without the shared primitives.
+RVT_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+VT_MODELS = $(foreach vt,L SL,$(patsubst %.v,$(CHECK_DIR)/cells/%_$(vt).v,$(notdir $(RVT_MODELS))))
+CELL_MODELS = $(RVT_MODELS) $(VT_MODELS)
+SRAM_MODELS = $(foreach macro,$(MACROS),rtl/models/$(macro).sv)
+
+$(CHECK_DIR)/cells/%_L.v $(CHECK_DIR)/cells/%_SL.v: $(PLATFORM_DIR)/verilog/stdcell/%.v
+	@mkdir -p $(@D)
+	sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $(@D)/$*_L.v
+	sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $(@D)/$*_SL.v
+
+# expect_failure(log, pattern): the command before it failed, and its log names the fault
+expect_failure = then echo "$(1): passed a damaged input"; exit 1; fi; \
+    grep -q -- $(2) $(1) || { echo "$(1): failed, but not with $(2)"; exit 1; }; \
+    echo "$(1): fails as expected"
+
+# floorplan, pins, macros, reserved tracks, chains and lane registers
+check-floorplan:
+	@mkdir -p $(CHECK_DIR)
+	$(FLOORPLAN_CHECK) $(CHECK_DEF) 2>&1 | tee $(CHECK_DIR)/floorplan.log
+
+check-floorplan-faults:
+	@mkdir -p $(CHECK_DIR)/faults
+	@for fault in tests/cases/checks/floorplan/*.sed; do \
+	    name=$(CHECK_DIR)/faults/floorplan_$$(basename $$fault .sed); \
+	    if grep -q '^# input: settings' $$fault; then \
+	        source=flow/settings.tcl; damaged=$$name.tcl; inputs="$(CHECK_DEF) --settings $$damaged"; \
+	    else \
+	        source=$(CHECK_DEF); damaged=$$name.def; inputs=$$damaged; \
+	    fi; \
+	    sed -f $$fault $$source > $$damaged; \
+	    if cmp -s $$source $$damaged; then echo "$$fault changes nothing"; exit 1; fi; \
+	    expect=$$(sed -n 's/^# expect: //p' $$fault); \
+	    if $(FLOORPLAN_CHECK) $$inputs > $$name.log 2>&1; \
+	    $(call expect_failure,$$name.log,"^floorplan: $$expect: FAIL"); \
+	    rm -f $$damaged; \
+	done
+
+# share of SLVT cells
+check-cells:
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/check_cells.py $(CELLS_DESIGN) $(addprefix --macro ,$(MACROS)) | tee $(CHECK_DIR)/cells.log
+
+check-cells-faults:
+	@mkdir -p $(CHECK_DIR)/faults
+	@for case in tests/cases/checks/cells/*.def; do \
+	    name=$(CHECK_DIR)/faults/cells_$$(basename $$case .def); \
+	    if python3 scripts/check_cells.py $$case > $$name.log 2>&1; \
+	    $(call expect_failure,$$name.log,"^CELLS FAIL\|^cells: tests/"); \
+	done
+
+# no unknown control output after both resets, on the RTL and the netlist
+XPROP_RTL_RUN = $(call fourstate_sim,xprop_tb,$(SRAM_MODELS) $(1) tb/xprop_tb.sv,$(RVT_MODELS))
+
+check-xprop: $(VT_MODELS)
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	$(call XPROP_RTL_RUN,$(RTL_FILES)) > $(CHECK_DIR)/xprop_rtl.log 2>&1 || status=1; \
+	$(call fourstate_gate_sim,xprop_tb,$(SRAM_MODELS) $(XPROP_NETLIST) tb/xprop_tb.sv,$(CELL_MODELS)) \
+	    > $(CHECK_DIR)/xprop_netlist.log 2>&1 || status=1; \
+	for run in rtl netlist; do \
+	    echo "xprop on the $$run:"; grep '^xprop\|^XPROP' $(CHECK_DIR)/xprop_$$run.log; \
+	    grep -q '^XPROP PASS' $(CHECK_DIR)/xprop_$$run.log || status=1; \
+	done; \
+	exit $$status
+
+check-xprop-faults:
+	@mkdir -p $(CHECK_DIR)/faults
+	@for fault in tests/cases/checks/xprop/*.sed; do \
+	    module=$$(basename $$fault .sed); \
+	    name=$(CHECK_DIR)/faults/xprop_$$module; \
+	    rm -rf $$name; mkdir -p $$name/rtl; cp $(RTL_FILES) $$name/rtl/; \
+	    sed -f $$fault rtl/$$module.sv > $$name/rtl/$$module.sv; \
+	    expect=$$(sed -n 's/^# expect: //p' $$fault); \
+	    $(call XPROP_RTL_RUN,$(RTL_FILES)) > $$name.base.log 2>&1; \
+	    if grep -q "^xprop: $$expect unknown" $$name.base.log; then echo "$$expect is unknown already"; exit 1; fi; \
+	    if $(call XPROP_RTL_RUN,$(addprefix $$name/,$(RTL_FILES))) > $$name.log 2>&1; \
+	    $(call expect_failure,$$name.log,"^xprop: $$expect unknown"); \
+	done
+
+# a pattern through every scan chain of the stitched design
+SCAN_DIR := $(CHECK_DIR)/scan
+
+check-scan: $(VT_MODELS)
+	@mkdir -p $(SCAN_DIR)
+	$(OPENROAD_PYTHON) scripts/scan_chain_table.py $(SCAN_DEF) $(SCAN_CHAINS) $(SCAN_DIR)/$(DESIGN).v \
+	    $(SCAN_DIR)/chains.hex $(LEF_OPTIONS) > $(SCAN_DIR)/table.log 2>&1 || { tail -1 $(SCAN_DIR)/table.log; exit 1; }
+	$(call fourstate_gate_sim,scan_shift_tb,$(SRAM_MODELS) $(SCAN_DIR)/$(DESIGN).v tb/scan_shift_tb.sv,$(CELL_MODELS), \
+	    +chains=$(SCAN_DIR)/chains.hex) 2>&1 | tee $(SCAN_DIR)/shift.log
+	@grep -q '^SCAN PASS' $(SCAN_DIR)/shift.log
+
+check-scan-faults: check-scan
+	@mkdir -p $(CHECK_DIR)/faults
+	@for fault in tests/cases/checks/scan/*.sed; do \
+	    name=$(CHECK_DIR)/faults/scan_$$(basename $$fault .sed); \
+	    sed -f $$fault $(SCAN_DIR)/$(DESIGN).v > $$name.v; \
+	    if cmp -s $(SCAN_DIR)/$(DESIGN).v $$name.v; then echo "$$fault changes nothing"; exit 1; fi; \
+	    if $(call fourstate_gate_sim,scan_shift_tb,$(SRAM_MODELS) $$name.v tb/scan_shift_tb.sv,$(CELL_MODELS), \
+	        +chains=$(SCAN_DIR)/chains.hex) > $$name.log 2>&1; \
+	    $(call expect_failure,$$name.log,"^SCAN FAIL"); \
+	done
+
+# insertion delay and skew of clk and clk_ctl
+check-clock:
+	@mkdir -p $(CHECK_DIR)
+	$(CLOCK_CHECK) $(CLOCK_DEF) 2>&1 | tee $(CHECK_DIR)/clock.log
+
+check-clock-faults:
+	@mkdir -p $(CHECK_DIR)/faults
+	@for fault in tests/cases/checks/clock/*.sed; do \
+	    name=$(CHECK_DIR)/faults/clock_$$(basename $$fault .sed); \
+	    sed -f $$fault $(CLOCK_DEF) > $$name.def; \
+	    if cmp -s $(CLOCK_DEF) $$name.def; then echo "$$fault changes nothing"; exit 1; fi; \
+	    if $(CLOCK_CHECK) $$name.def > $$name.log 2>&1; \
+	    $(call expect_failure,$$name.log,"^CLOCK FAIL"); \
+	    rm -f $$name.def; \
+	done
+
+checks: check-floorplan check-cells check-xprop check-scan check-clock
+
+check-faults: check-floorplan-faults check-cells-faults check-xprop-faults check-scan-faults check-clock-faults
+
+.PHONY: checks check-faults check-floorplan check-floorplan-faults check-cells check-cells-faults check-xprop \
+    check-xprop-faults check-scan check-scan-faults check-clock check-clock-faults
