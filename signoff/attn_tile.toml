@@ -28,3 +28,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after the first placement"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[62]", "desc_data[63]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "descriptor bits 63:62 are ignored, and register addresses are word aligned, as the interface specification states"

@@ -1,0 +1,98 @@
+set kit_corners {slow fast}
+source flow/settings.tcl
+source flow/lib.tcl
+source flow/closing.tcl
+
+read_db $::env(IN_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE)
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+
+# Layers. The reserved M7 tracks keep the obstructions that the floorplan put
+# on them. M2 and M3 lose most to pin access and the rails' vias.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 $global_route_adjustment
+
+# global route
+global_route -congestion_report_file [file join $::env(BUILD) route_congestion.rpt]
+
+# Repair on global routes. The constraints are read again on each new set of
+# wires, so that the port budgets count from the register that is then
+# nearest to the mean arrival.
+estimate_parasitics -global_routing
+read_sdc $::env(SDC)
+report_corner_slack "global route"
+set hold_margin 10
+global_route -start_incremental
+repair_setup_and_hold $block $hold_margin
+detailed_placement
+global_route -end_incremental
+check_placement
+
+estimate_parasitics -global_routing
+read_sdc $::env(SDC)
+report_corner_slack "global route, repaired"
+set_case_analysis 0 [get_ports scan_en]
+report_corner_slack "global route, repaired, scan_en low"
+unset_case_analysis [get_ports scan_en]
+
+# detailed route
+set drc_report [file join $::env(BUILD) route_drc.rpt]
+detailed_route -output_drc $drc_report
+
+# Repair on extracted wires. The routes move the clock arrivals and the
+# register nearest to the mean by a few ps, so the ends left short get a last
+# repair, and the router then mends the touched nets.
+set stage [file rootname $::env(OUT_DB)]
+set routed_hold_margin 6
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $stage.spef
+read_spef $stage.spef
+read_sdc $::env(SDC)
+report_corner_slack "detailed route"
+global_route -start_incremental
+repair_setup_and_hold $block $routed_hold_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $drc_report
+
+write_db $::env(OUT_DB)
+write_def $::env(OUT_DEF)
+
+# router violations, by whether a signal net takes part
+set channel [open $drc_report r]
+set supply 0
+set signal 0
+foreach line [split [read $channel] \n] {
+    if {[regexp {srcs:(.*)} $line -> sources]} {
+        if {[regexp {net:(?!VDD\M|VSS\M)} $sources]} {
+            incr signal
+        } else {
+            incr supply
+        }
+    }
+}
+close $channel
+puts "route: $signal router violations on signal nets, $supply on supply nets and obstructions alone"
+
+# timing on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $stage.spef
+read_spef $stage.spef
+read_sdc $::env(SDC)
+report_corner_slack "detailed route, repaired"
+set_case_analysis 0 [get_ports scan_en]
+report_corner_slack "detailed route, repaired, scan_en low"
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
+    > [file join $::env(BUILD) route_paths.rpt]
+report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded \
+    > [file join $::env(BUILD) route_hold_paths.rpt]
+unset_case_analysis [get_ports scan_en]
+report_clock_tree route
+report_design_area
