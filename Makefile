@@ -100,9 +100,9 @@ FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/tracks.tcl flow/macro
 SCAN_REPLACE_INPUTS := $(FLOW_COMMON) flow/scan_replace.tcl
 SLICE_PLACE_INPUTS := $(FLOW_COMMON) flow/slice_place.tcl
 PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl
-CTS_INPUTS := $(FLOW_COMMON) flow/cts.tcl
-ROUTE_INPUTS := $(FLOW_COMMON) flow/route.tcl
-FINAL_INPUTS := $(FLOW_COMMON) flow/final.tcl flow/gds.py
+CTS_INPUTS := $(FLOW_COMMON) flow/closing.tcl flow/cts.tcl
+ROUTE_INPUTS := $(FLOW_COMMON) flow/closing.tcl flow/route.tcl
+FINAL_INPUTS := $(FLOW_COMMON) flow/closing.tcl flow/final.tcl flow/gds.py flow/picture.tcl
 
 # stage(name, number, database before, scripts)
 define stage
