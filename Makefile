@@ -8,6 +8,7 @@ BUILD := build/$(DESIGN)
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 THREADS ?= 8
+PYTHON_EXE ?= python3
 
 include tools/tools.mk
 
@@ -88,7 +89,7 @@ $(NETLIST): $(STAMPS)/synth.sha256
 #   SHIFT_SDC  shift constraints
 #   BUILD      the design's build folder
 # and the kit's lists above.
-PNR_ENV = DESIGN=$(DESIGN) BUILD=$(BUILD) NETLIST=$(NETLIST) SDC=$(FUNC_SDC) SCAN_EN_FREE=1 \
+PNR_ENV = PYTHON_EXE=$(PYTHON_EXE) DESIGN=$(DESIGN) BUILD=$(BUILD) NETLIST=$(NETLIST) SDC=$(FUNC_SDC) SCAN_EN_FREE=1 \
     SHIFT_SDC=$(SHIFT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
     CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" \
     FAST_LIBS="$(FAST_LIBS)" DONT_USE="$(DONT_USE)" THREADS=$(THREADS)
@@ -126,12 +127,29 @@ $(eval $(call stage,cts,5,$(BUILD)/4_place.odb,$(CTS_INPUTS)))
 $(eval $(call stage,route,6,$(BUILD)/5_cts.odb,$(ROUTE_INPUTS)))
 $(eval $(call stage,final,7,$(BUILD)/6_route.odb,$(FINAL_INPUTS)))
 
+# hand-off views: GDS and DEF from the final stage, then Liberty for each
+# corner from a session of its own, the abstract LEF, netlist, SPEF and SDC
+HANDOFF_DIR := $(BUILD)/handoff
+
+handoff: $(BUILD)/7_final.odb
+	@mkdir -p $(HANDOFF_DIR) $(LOGS)
+	for corner in slow fast; do \
+	    $(PNR_ENV) IN_DB=$< HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner \
+	        $(PNR) -log $(LOGS)/handoff_$$corner.log flow/handoff.tcl || exit 1; \
+	done
+	cp $(BUILD)/7_final.gds $(BUILD)/7_final.def $(HANDOFF_DIR)/
+
 # sign-off
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 EARLY_DB ?= $(BUILD)/4_place.def
 
-signoff: final
-	signoff run $(SIGNOFF_CONFIG)
+# The project's own checks run after the command whatever its verdict, and
+# the target fails if either fails.
+signoff: final handoff
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) checks CHECK_DEF=$(BUILD)/7_final.def CLOCK_DEF=$(BUILD)/7_final.def || status=1; \
+	exit $$status
 
 early: $(EARLY_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DB) --out $(BUILD)/early
@@ -165,7 +183,7 @@ clean:
 FORCE:
 
 
-.PHONY: synth floorplan scan_replace slice_place place cts route final signoff early ci equiv clean FORCE
+.PHONY: handoff synth floorplan scan_replace slice_place place cts route final signoff early ci equiv clean FORCE
 synth: $(NETLIST)
 
 include tools/checks.mk

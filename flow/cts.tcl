@@ -75,8 +75,8 @@ detailed_placement
 puts "cts: $buffered ports buffered"
 
 # The SRAM clock pins are taken off the clock before the tree, which would
-# else balance them on a branch of their own, and are tapped from the register
-# tree once it stands.
+# else drive them over the long channel wires at the leaf level, and get a
+# branch of their own once the tree stands.
 set sram_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -87,15 +87,10 @@ foreach inst [$block getInsts] {
 }
 
 # clock tree
-set tree_root BUFx12_ASAP7_75t_L
+set tree_root_cell BUFx12_ASAP7_75t_L
 set tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set tree_skew 40
-clock_tree_synthesis -root_buf $tree_root -buf_list $tree_cells -max_skew $tree_skew
-
-# port budgets from the tree
-estimate_parasitics -placement
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
+clock_tree_synthesis -root_buf $tree_root_cell -buf_list $tree_cells -max_skew $tree_skew
 
 # SRAM clock branch. The KV macros' clock pins lie at the top of their
 # channels, which have no rows, and the query macro's on its east edge, where
@@ -104,9 +99,10 @@ read_sdc $::env(SDC)
 # row, and the query macro's alone, each group by a buffer at its centre, and
 # the groups by two roots on the clock port's net, beside the tree's root
 # buffer, for the west and east groups. Built in SLVT, the branch brings the
-# SRAM clocks 40 to 100 ps ahead of the mean register arrival at the slow
-# corner, which covers the SRAMs' 50 ps hold time and gives the read paths
-# the same time.
+# SRAM clocks ahead of the mean register arrival, by 80 to 120 ps at the slow
+# corner and 12 to 45 ps at the fast one after routing. That gives the read
+# paths time and covers part of the SRAMs' 50 ps hold time, and hold repair
+# covers the rest.
 set sram_groups {fakeram_256x128 4 fakeram7_64x256 1}
 set sram_leaf_cell BUFx16f_ASAP7_75t_SL
 set sram_group_cell BUFx12_ASAP7_75t_SL
@@ -142,7 +138,7 @@ proc connect_input {buffer driver} {
 
 set sram_buffers {}
 set port_net [[$block findBTerm clk] getNet]
-set tree_root [lindex [lmap pin [$port_net getITerms] {$pin getInst}] 0]
+set tree_root [[lindex [$port_net getITerms] 0] getInst]
 set roots {}
 foreach side {west east} {
     set root [add_clock_buffer sram_clock_root_$side $sram_root_cell {*}[centre_of [list $tree_root]]]
@@ -186,8 +182,9 @@ foreach buffer $sram_buffers {
     $buffer setDoNotTouch 1
 }
 
-# Port budgets again, from the register that is now nearest to the mean.
+# port budgets from the tree
 estimate_parasitics -placement
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set mean [mean_clock_arrival clk slow]
 foreach pin $sram_pins {

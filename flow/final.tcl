@@ -34,7 +34,8 @@ report_design_area
 
 # GDS, merged from the kit's cell layouts by KLayout
 set cell_gds [lmap vt {R L SL} {file join $platform gds asap7sc7p5t_28_${vt}_220121a.gds}]
-exec $::env(PYTHON_EXE) flow/gds.py --def $::env(OUT_DEF) --out $stage.gds \
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+exec $python flow/gds.py --def $::env(OUT_DEF) --out $stage.gds \
     --tech $platform/KLayout/asap7.lyt --top $top --empty fakeram* \
     --lef $::env(TECH_LEF) {*}$::env(CELL_LEFS) {*}$::env(MACRO_LEFS) \
     --gds {*}$cell_gds \
