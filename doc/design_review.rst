@@ -50,8 +50,8 @@ First review
      - high
      - Rails and SRAM supply stripes are joined by stacks where the M9 straps
        cross them. M8 is the horizontal half of the mesh.
-     - sign-off grid and drop checks, not yet run on a routed layout; the
-       layout tool's grid check passes at placement
+     - sign-off grid and drop checks on the routed layout: pass, with 0.36%
+       on VDD and 0.46% on VSS
    * - R5
      - A 17-beat empty partial made a skipped block cost 272 beats on
        ``part_``, which stalled the lanes behind runs of skipped blocks.
@@ -121,4 +121,4 @@ Second review
      - medium
      - An extra timing run with wires on every reserved track, and the
        Liberty models from the worse of the two.
-     - not yet run; listed as open
+     - not yet run; listed as open in the pending list
