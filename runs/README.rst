@@ -37,9 +37,19 @@ below the table give the paths, causes and fixes.
      - 1,522 edges (estimate at 0.25 derating)
      - 
      - 19,645
+   * - first route and sign-off
+     - 5568f1c
+     - GDS, whole sign-off (FAIL: structure, drc, record)
+     - +11.4
+     - 0
+     - +11.6
+     - 0 over real capacity; about 4,300 edges over the adjusted capacity
+     - 0 router violations on signal nets; 24 DRC markers (M6.AUX.3)
+     - 20,875
 
 Records
 -------
 
 * `First synthesis <first_synthesis.rst>`_
 * `First placement <first_placement.rst>`_
+* `First route and sign-off <first_route.rst>`_

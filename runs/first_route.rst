@@ -48,3 +48,56 @@ Sign-off
 --------
 
 The lines below are copied from the run's report.
+
+.. code-block:: text
+
+   FAIL  structure    5 of 6 items passed
+           fail unread_input: 6 unread inputs not listed under [[allow]] what = "unread_input": desc_data[62], desc_data[63], s_axi_araddr[0], s_axi_araddr[1], s_axi_awaddr[0] and 1 more
+   FAIL  drc          3 of 4 items passed
+           fail rule/M6.AUX.3: 24 of 'M6 may not bend' at (136.12, 143.60) in attn_tile, (136.12, 143.63) in attn_tile, (136.12, 144.37) in attn_tile and 21 more; stock blocks have none
+           note: the deck ran on 141 of the die's 703 windows; --seed draws others
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for attn_tile: run once with --record, and commit it
+   figures: bench_pair_rate_pct=97.8 synth_cells=1.0728e+05 die_area_um2=65980 cell_area_um2=20875 power_mw=208.18 period_ns=0.833 setup_slack_ns=0.011428 hold_slack_ns=0.011595
+   SIGNOFF FAIL attn_tile (not signed off): 26 passed; failed: structure, drc, record
+
+The run took 58 minutes with 4 cores. Every other check passed: lock, size,
+design, bench, coverage, mutants (two control survivors, 102 and 104, which
+the bench's notes explain as unobservable at the ports), gatesim, equiv, rtl,
+crossings, placement, macros, grid, routing, power (208 mW at TT), ir (0.36%
+VDD, 0.46% VSS, fed over every M9 pin shape), parasitics, electrical, slack
+(setup +11.4 ps, hold +11.6 ps), corners, clocks, sdc, constrained,
+exceptions and goals.
+
+The structure miss is the interface's own ignored bits (descriptor bits 63:62
+and the two low address bits). They are now listed under ``[[allow]]`` with
+that reason. The DRC miss comes from the grid script's stacks on a macro edge
+and stands in ``signoff/pending``. The DRC deck ran on a sample of 141 windows,
+so other windows may hold more of the same. The record check needs a run with
+``--record``, which has not been made. Neither the hand-off views nor the
+own checks on the final DEF were part of this run, apart from ``make
+check-floorplan`` and ``make check-cells``, which pass.
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - figure
+     - placement (ideal clocks)
+     - routed, sign-off
+   * - setup WNS at SS
+     - 0.0 ps
+     - +11.4 ps
+   * - hold WNS
+     - not timed
+     - +11.6 ps
+   * - placed cells
+     - 116,891
+     - 130,979
+   * - SLVT share
+     - 6.9%
+     - 11.9%
