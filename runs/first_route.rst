@@ -101,3 +101,25 @@ check-floorplan`` and ``make check-cells``, which pass.
    * - SLVT share
      - 6.9%
      - 11.9%
+
+Known weaknesses
+----------------
+
+* The router's checker reports 2,122 markers on the supply nets at the SRAM
+  grid's via stacks. Only 24 of them showed in the sampled DRC windows.
+* The static drop was fed over every M9 pin shape, which shows less drop than
+  real bump positions would.
+* Setup closes with 11 ps to spare at SS, and only after the repair on
+  extracted wires; at global route it reads -8 to -12 ps.
+* 10,204 hold buffers sit mostly on scan-in paths; the chains are stitched
+  before the clock tree and not re-stitched by clock leaf.
+* The RTL assertion on the K-read-to-p latency looks back 24 cycles and can
+  fire before the first reset from a random start state. The forward form,
+  which would not, is not accepted by the bench's simulator.
+* Two mutants survive in control logic (a rank bit of ``pv_lane`` and the
+  word-3 load of ``qk_lane``), which the bench's notes argue no port can
+  show.
+* CI proves the synthesized netlist equal to the RTL. The routed netlist is
+  proved only by the sign-off run's equivalence check.
+* The hand-off views have been written but not read by a top level.
+* The 16-lane variant of the specification is not built.
