@@ -43,9 +43,10 @@ tracks free. The tile's timing is closed with those tracks empty. A bus on
 them adds coupling to the tile's long M7 nets, which the tile's own timing run
 does not include (see the review table, second review, case 4).
 
-The supply pins ``VDD`` and ``VSS`` are M9 straps. The tile's own static drop
-counts against the 2.5% per rail, and the chip's grid drop adds to it, so the
-chip must budget its share of the drop.
+The supply pins ``VDD`` and ``VSS`` are M9 straps, 0.8 um wide, one of each
+net every 2.688 um across the whole die. Of the 2.5% of static drop per rail,
+the tile takes 1.0% from its M9 pins to its cells and SRAMs, so the chip's
+bumps and grid must deliver each rail to the tile's straps within 1.5%.
 
 Hand-off views
 --------------

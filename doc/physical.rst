@@ -117,6 +117,17 @@ estimates and not the sign-off figure. 459 stacks over the SRAMs could not be
 placed, so about 24 to 32 stripes of each SRAM reach the grid only through the
 macro's own pin.
 
+Where an M9 strap covers the end of an SRAM stripe, the tool puts the lower
+cuts of the stack at the stripe's end and the upper ones on the nearest kept
+M7 track, and the M6 or M8 pad between them bends, which the design rules
+forbid. The grid script removes each such stack whole (506 of them), and the
+stripe keeps its stacks under the other straps.
+
+The drop of 2.5% per rail is shared with the chip. The tile takes 1.0%,
+measured with the rails fed over all of the tile's M9 pins, and sign-off holds
+it to that. The chip's bumps and grid, down to the tile's M9 straps, take the
+other 1.5%.
+
 Scan
 ----
 

@@ -33,3 +33,9 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 what = "unread_input"
 names = ["desc_data[62]", "desc_data[63]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "descriptor bits 63:62 are ignored, and register addresses are word aligned, as the interface specification states"
+
+# The tile's share of the 2.5% of drop per rail, fed over its M9 pins. The
+# chip's bumps and grid down to those pins take the rest.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.0
