@@ -14,8 +14,9 @@ The first synthesis gave 16,714 um2 of standard cells and 24,028 um2 of
 SRAMs. At 63% the core needs 64,670 um2, which as a 2:1 rectangle is about
 360 x 180 um. With a 1.08 um margin on every side and the edges on the site
 and row grid, the die is 363.264 x 181.632 um and the core 361.098 x
-179.280 um. The outline is computed by the floorplan script until RTL freeze,
-when it is fixed in ``flow/settings.tcl``.
+179.280 um. The outline is fixed at RTL freeze with these sizes in
+``flow/settings.tcl``, and the floorplan script no longer derives it from the
+netlist.
 
 Regions
 -------

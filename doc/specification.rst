@@ -416,8 +416,8 @@ scan outputs are tied low.
 Floorplan
 ---------
 
-The die is a 2:1 rectangle sized at 63% utilization from the first synthesis,
-and its size is fixed at RTL freeze.
+The die is a 2:1 rectangle sized at 63% utilization from the first synthesis.
+Its size was fixed at RTL freeze at 363.264 x 181.632 um.
 
 .. list-table::
    :header-rows: 1

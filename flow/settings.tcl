@@ -9,9 +9,9 @@ set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
 
-# The die is computed from the netlist's area until RTL freeze, and then fixed
-# here as {width height} in microns.
-set die_size {}
+# The outline is fixed at RTL freeze: 2:1, sized from the first synthesis
+# (16,721 um2 of cells and 24,028 um2 of macros, 62.9% of the core).
+set die_size {363.264 181.632}
 
 # regions
 set macro_halo 1.08
