@@ -76,13 +76,13 @@ proc scan_enable_tree {block} {
 # Setup is repaired with scan_en low, as the functional mode is signed off,
 # and the scan_en tree is held meanwhile, since it has no timed path then.
 # Hold is repaired with scan_en free, so that shift paths are covered too.
-proc repair_setup_and_hold {block hold_margin} {
+proc repair_setup_and_hold {block hold_margin {setup_margin 0}} {
     set scan_tree [scan_enable_tree $block]
     foreach inst $scan_tree {
         $inst setDoNotTouch 1
     }
     set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup
+    repair_timing -setup -setup_margin $setup_margin
     unset_case_analysis [get_ports scan_en]
     foreach inst $scan_tree {
         $inst setDoNotTouch 0

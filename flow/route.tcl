@@ -48,16 +48,19 @@ detailed_route -output_drc $drc_report
 
 # Repair on extracted wires. The routes move the clock arrivals and the
 # register nearest to the mean by a few ps, so the ends left short get a last
-# repair, and the router then mends the touched nets.
+# repair, and the router then mends the touched nets. Sign-off extracts on its
+# own and read 1.2 ps less setup slack than this stage on the first routed
+# layout, so setup is repaired to 10 ps.
 set stage [file rootname $::env(OUT_DB)]
 set routed_hold_margin 6
+set routed_setup_margin 10
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage.spef
 read_spef $stage.spef
 read_sdc $::env(SDC)
 report_corner_slack "detailed route"
 global_route -start_incremental
-repair_setup_and_hold $block $routed_hold_margin
+repair_setup_and_hold $block $routed_hold_margin $routed_setup_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $drc_report
