@@ -71,7 +71,7 @@ First review
      - medium
      - The specification gives the 16-lane stage changes. The RTL is built at
        32 lanes only, where the latency is 23 cycles.
-     - RTL assertion on the K read to p latency, active in every bench run
+     - contract testbench, K read to p latency in every lane and bench run
    * - R8
      - The control phase register and its guard, if reset with the core,
        stopped ``clk_ctl`` or ran it at the core rate.

@@ -232,8 +232,9 @@ v register in cycle ``4j + 23 + c`` and meets p in cycle ``c`` of the key. K
 and V macros of a rank are therefore read in the same phase of the 4-cycle key
 period. The running max, the running sum and every PV accumulator are updated
 once per key. Each PV accumulator sits in a 4-entry rotation, so its shift and
-add may take two cycles. An assertion in the RTL checks the latency from the
-read of rank 0 to p in the PV lane registers.
+add may take two cycles. The contract testbench checks in every lane and every
+bench run that p reaches the PV lane registers 23 cycles after the read of
+rank 0 of its key.
 
 At LANES = 16, which is not built, the reads of a key take 8 cycles (the A and
 B words of a rank in turn), the lane sum ends in cycle 11, the carry-propagate

@@ -135,9 +135,31 @@ check-clock-faults:
 	    rm -f $$name.def; \
 	done
 
-checks: check-floorplan check-cells check-xprop check-scan check-clock
+# internal contracts of the units, on the RTL, in every run of the bench
+CONTRACTS = python3 tb/run_contracts.py --jobs $(THREADS)
 
-check-faults: check-floorplan-faults check-cells-faults check-xprop-faults check-scan-faults check-clock-faults
+check-contracts:
+	@mkdir -p $(CHECK_DIR)
+	$(CONTRACTS) --build $(CHECK_DIR)/contracts
+
+check-contracts-faults:
+	@mkdir -p $(CHECK_DIR)/faults
+	@for fault in tests/cases/checks/contracts/*.sed; do \
+	    module=$$(sed -n 's/^# module: //p' $$fault); \
+	    name=$(CHECK_DIR)/faults/contracts_$$(basename $$fault .sed); \
+	    rm -rf $$name; mkdir -p $$name; cp -r rtl $$name/; \
+	    sed -f $$fault rtl/$$module.sv > $$name/rtl/$$module.sv; \
+	    if cmp -s rtl/$$module.sv $$name/rtl/$$module.sv; then echo "$$fault changes nothing"; exit 1; fi; \
+	    $(CONTRACTS) --build $$name/run --rtl-root $$name --expect-fail "contract:" > $$name.log 2>&1 \
+	        || { tail -1 $$name.log; echo "$$fault: not caught"; exit 1; }; \
+	    echo "$$fault: $$(tail -1 $$name.log)"; \
+	done
+
+checks: check-floorplan check-cells check-xprop check-scan check-clock check-contracts
+
+check-faults: check-floorplan-faults check-cells-faults check-xprop-faults check-scan-faults check-clock-faults \
+    check-contracts-faults
 
 .PHONY: checks check-faults check-floorplan check-floorplan-faults check-cells check-cells-faults check-xprop \
-    check-xprop-faults check-scan check-scan-faults check-clock check-clock-faults
+    check-xprop-faults check-scan check-scan-faults check-clock check-clock-faults \
+    check-contracts check-contracts-faults

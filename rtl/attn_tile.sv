@@ -405,10 +405,4 @@ module attn_tile #(
   // queue, so a push always finds room
   assert property (@(posedge clk) disable iff (rst_core) order_push |-> order_ready);
 
-  // key read to p, 23 cycles from the read of rank 0 of key 0 to p_first in the
-  // lane registers, where the read follows its command by one cycle
-  assert property (@(posedge clk) disable iff (rst_core)
-    (g_slice[0].u_pv.key_valid && g_slice[0].u_pv.key_first && g_slice[0].u_pv.rank == 2'd0)
-    |-> $past(issue_valid && issue_first && issue_rank == 2'd0, 24));
-
 endmodule
