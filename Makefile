@@ -102,7 +102,7 @@ SCAN_REPLACE_INPUTS := $(FLOW_COMMON) flow/scan_replace.tcl
 SLICE_PLACE_INPUTS := $(FLOW_COMMON) flow/slice_place.tcl
 PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl
 CTS_INPUTS := $(FLOW_COMMON) flow/closing.tcl flow/cts.tcl
-ROUTE_INPUTS := $(FLOW_COMMON) flow/closing.tcl flow/route.tcl
+ROUTE_INPUTS := $(FLOW_COMMON) flow/closing.tcl flow/bus.tcl flow/route.tcl
 FINAL_INPUTS := $(FLOW_COMMON) flow/closing.tcl flow/final.tcl flow/gds.py flow/picture.tcl
 
 # stage(name, number, database before, scripts)
@@ -131,10 +131,11 @@ $(eval $(call stage,final,7,$(BUILD)/6_route.odb,$(FINAL_INPUTS)))
 # corner from a session of its own, the abstract LEF, netlist, SPEF and SDC
 HANDOFF_DIR := $(BUILD)/handoff
 
-handoff: $(BUILD)/7_final.odb
+handoff: $(BUILD)/7_final.odb coupling
 	@mkdir -p $(HANDOFF_DIR) $(LOGS)
 	for corner in slow fast; do \
 	    $(PNR_ENV) IN_DB=$< HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner \
+	        HANDOFF_BUS_SPEF=$(COUPLING_DIR)/switching.spef \
 	        $(PNR) -log $(LOGS)/handoff_$$corner.log flow/handoff.tcl || exit 1; \
 	done
 	cp $(BUILD)/7_final.gds $(BUILD)/7_final.def $(HANDOFF_DIR)/
@@ -188,3 +189,4 @@ synth: $(NETLIST)
 
 include tools/checks.mk
 include mk/checks.mk
+include mk/coupling.mk

@@ -29,7 +29,13 @@ foreach line [split $text \n] {
 }
 close $channel
 read_sdc $views_sdc
-read_spef $stage.spef
+
+# Each view takes the worse wiring for its corner: the slow one the tile with
+# the chip's bus switching on the reserved tracks, for the latest arrivals,
+# and the fast one the tile alone, for the earliest.
+set spef [expr {$corner eq "slow" ? $::env(HANDOFF_BUS_SPEF) : "$stage.spef"}]
+read_spef $spef
+puts "handoff: $corner view from $spef"
 
 set suffix [dict get {slow ss fast ff} $corner]
 write_timing_model -library_name ${top}_$suffix -cell_name $top [file join $views ${top}_$suffix.lib]

@@ -2,6 +2,7 @@ set kit_corners {slow fast}
 source flow/settings.tcl
 source flow/lib.tcl
 source flow/closing.tcl
+source flow/bus.tcl
 
 read_db $::env(IN_DB)
 set ::clock_tree_built 1
@@ -46,19 +47,28 @@ unset_case_analysis [get_ports scan_en]
 set drc_report [file join $::env(BUILD) route_drc.rpt]
 detailed_route -output_drc $drc_report
 
-# Repair on extracted wires. The routes move the clock arrivals and the
-# register nearest to the mean by a few ps, so the ends left short get a last
-# repair, and the router then mends the touched nets. Sign-off extracts on its
-# own and read 1.2 ps less setup slack than this stage on the first routed
-# layout, so setup is repaired to 10 ps.
+# Repair on extracted wires, with the chip's bus on the reserved M7 tracks
+# switching against every net beside it, so that its couplings count twice.
+# The routes move the clock arrivals and the register nearest to the mean by
+# a few ps, so the ends left short get a last repair, and the router then
+# mends the touched nets. A switching bus took 79 ps of setup at SS from the
+# first routed layout, which was repaired without it (runs/m7_coupling.rst).
+# Sign-off extracts on its own and read 1.2 ps less setup slack than this
+# stage on that layout, so setup is repaired to 10 ps.
 set stage [file rootname $::env(OUT_DB)]
 set routed_hold_margin 6
 set routed_setup_margin 10
+set bus [add_bus_wires $block reserved_m7_]
+add_bus_terminals $block reserved_m7_
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage.spef
-read_spef $stage.spef
+write_spef $stage.bus_listed.spef
+remove_bus_wires $bus
+fold_bus_couplings $stage.bus_listed.spef $stage.bus.spef reserved_m7_ 2.0
+read_spef $stage.bus.spef
 read_sdc $::env(SDC)
-report_corner_slack "detailed route"
+set_case_analysis 0 [get_ports scan_en]
+report_corner_slack "detailed route, switching bus, scan_en low"
+unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
 repair_setup_and_hold $block $routed_hold_margin $routed_setup_margin
 detailed_placement

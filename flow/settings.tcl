@@ -27,7 +27,9 @@ set row_min_width 14.0
 
 # routing layers
 set signal_layers M2-M7
-set clock_layers M4-M7
+# The clock stays off M7, under the chip's bus, whose coupling moved the
+# insertion delay by up to 39 ps.
+set clock_layers M4-M6
 set global_route_adjustment 0.25
 
 # placement
