@@ -120,5 +120,8 @@ Second review
        chip the top's bus runs there and adds coupling to long M7 nets.
      - medium
      - An extra timing run with wires on every reserved track, and the
-       Liberty models from the worse of the two.
-     - not yet run; listed as open in the pending list
+       Liberty models from the worse of the two. The routed repair works on
+       an extraction with the bus, and the clock stays off M7.
+     - ``make coupling``: quiet bus +13.6 ps, switching bus -0.8 ps at one
+       clock gate enable, listed as open in the pending list
+       (runs/m7_coupling.rst)

@@ -92,7 +92,8 @@ Pins
 Routing layers
 --------------
 
-Signals route on M2 to M7. M7 has a pitch of 64 nm, and the tile keeps its
+Signals route on M2 to M7, and clock nets on M4 to M6, so that no clock wire
+runs beside the chip's bus. M7 has a pitch of 64 nm, and the tile keeps its
 tracks at 16 nm and 80 nm from the die's edge in every 192 nm. The third track
 of each group, at 144 nm plus a multiple of 192 nm, is left without a track and
 carries an obstruction as wide as a wire, so that no wire, pin or via pad of

@@ -1,0 +1,247 @@
+Timing with the bus on the reserved M7 tracks
+=============================================
+
+The chip runs its KV distribution bus on the tile's reserved M7 tracks, which
+the tile's own extraction leaves empty. This run times the final database of
+the first routed run (the record of the first route and sign-off) three times,
+with ``make coupling THREADS=4`` from ``mk/coupling.mk``, each time with the
+extraction rules and options of the final stage:
+
+* Tile alone, as in the final stage. This case reproduces the final stage's
+  figures to the tenth of a picosecond.
+* Quiet bus, with one net on each of the 1,892 reserved tracks, a 32 nm M7
+  wire over the full die height. A net without a terminal is extracted as
+  grounded metal beside the others, and its coupling counts once, as ground.
+* Switching bus, with the same wires and a terminal at each south end for the
+  extraction alone, so that the couplings to the bus are listed. They are
+  folded into ground at twice their value and the bus nets are dropped before
+  the timer reads the SPEF.
+
+The timer's SPEF reader has a coupling factor, but it scales every coupling in
+the file, the tile's own among them, so the switching case does not use it.
+The reserved-track obstructions stay in place, because the tile alone
+extracts to the same SPEF with and without them. With the terminals, each tile
+net's total capacitance equals that of the quiet case to within 0.1 aF. The
+three sessions took 77 s on 4 threads.
+
+Results
+-------
+
+Setup is at SS and hold at FF unless the row says otherwise, in functional
+mode (``scan_en`` at 0). With ``scan_en`` free the shift paths are timed at
+the core period, as in the flow, so that row is no sign-off figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile alone
+     - quiet bus
+     - switching bus
+   * - setup WNS
+     - +12.6 ps
+     - -18.4 ps
+     - -66.3 ps
+   * - setup TNS
+     - 0
+     - -43.6 ps
+     - -1,082.5 ps
+   * - setup endpoints below zero
+     - 0
+     - 5
+     - 61
+   * - setup WNS at FF
+     - +183.6 ps
+     - +166.8 ps
+     - +143.8 ps
+   * - hold WNS
+     - +12.1 ps
+     - +11.8 ps
+     - +7.0 ps
+   * - hold WNS at SS
+     - +31.3 ps
+     - +27.1 ps
+     - +18.2 ps
+   * - setup WNS, ``scan_en`` free
+     - -445.1 ps
+     - -480.6 ps
+     - -549.4 ps
+   * - ``clk`` mean insertion at SS, spread
+     - 281.3 ps, 22.8 ps
+     - 296.7 ps, 25.6 ps
+     - 320.4 ps, 39.6 ps
+   * - total net capacitance
+     - 248.8 pF
+     - 262.1 pF
+     - 279.0 pF
+   * - slew violations
+     - 0
+     - 0
+     - 4, up to 382 ps against 320 ps
+
+8,063 nets couple to the bus, with 16.93 pF in all. The quiet case adds only
+13.27 pF, because the bus also screens couplings between the tile's own wires
+on either side of a reserved track. The most coupled nets are the north-edge
+port nets (``fetch_data[6]`` 13.96 fF, ``kv_data[27]`` 13.84 fF), which run on
+M7 from their pins past the SRAM row, parallel to the bus. 190 clock nets
+couple 830 fF to it, at most 13.10 fF on one net.
+
+The worst paths and their nets, in fF (net total, and coupling to the bus):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - net
+     - tile alone
+     - quiet bus
+     - to the bus
+     - switching bus
+   * - ``kv_valid`` to the enable of ``u_kv_buffer.g_stage[0]``'s clock gate,
+       worst setup in all three cases
+     - ``kv_valid``
+     - 9.49
+     - 17.01
+     - 13.34
+     - 30.35
+   * - 
+     - ``_070791_``
+     - 3.04
+     - 3.06
+     - 0
+     - 3.06
+   * - ``u_reduce.score[0]`` to ``u_softmax.u_add.difference[23]``, worst
+       register path with a switching bus (-11.0 ps)
+     - ``net9755``
+     - 6.13
+     - 8.90
+     - 5.20
+     - 14.10
+   * - ``u_reduce.score[5]`` to the same register, worst register path with
+       a quiet bus (+23.4 ps)
+     - ``_016845_``
+     - 8.18
+     - 10.32
+     - 3.80
+     - 14.12
+   * - ``g_slice[21].u_pv.update_shift[5]`` to ``accumulator[39]``, worst
+       register path alone (+28.8 ps)
+     - ``net1043``
+     - 6.90
+     - 6.91
+     - 0
+     - 6.91
+   * - ``g_slice[24].u_pv.accumulator[109]`` to ``g_slice[24].u_qk.product[12]``
+       (SI), worst hold with a switching bus
+     - ``_011129_``
+     - 1.41
+     - 1.42
+     - 0
+     - 1.42
+
+Every other net on these paths changes by less than 0.03 fF.
+
+Cause
+-----
+
+The worst path is the ``kv_valid`` input, whose delay counts from the mean
+clock arrival at the registers. From the tile alone to the switching bus its
+launch reference moves 40.3 ps later with the mean insertion, its own edge
+takes 30.9 ps longer and the port buffer 36.1 ps longer (input slew 49 to
+130 ps), while the clock gate's clock arrives 31.1 ps later.
+
+.. code-block:: text
+
+   switching, scan_en low: slow setup worst slack -66.3 ps, total negative -1082.5 ps
+     30.9  130.5   49.0  809.0 ^ kv_valid (in)
+      5.2   33.8  100.0  909.0 ^ port_buffer_513/Y (BUFx4_ASAP7_75t_R)
+
+Of the 61 failing endpoints with a switching bus, 55 start at ``kv_valid``, 2
+at ``part_ready``, 1 at ``desc_valid`` and 3 at registers (``u_reduce.score[0]``
+and ``[5]``, ``g_slice[10].u_pv.accumulator[142]``). These counts come from a
+separate timing session on the same SPEF. With a quiet bus all 5 start at
+``kv_valid``. On the worst hold path with a switching bus the capture clock
+arrives 36.4 ps after the launch clock, and the spread of ``clk`` insertion at
+FF grows from 16.4 to 21.4 ps.
+
+Conclusion of the first run
+---------------------------
+
+The bus costs 31 ps of setup at SS when it is quiet and 79 ps when it
+switches, so the current layout misses setup once the chip's bus is present.
+Hold still passes at FF with 7.0 ps. The bus runs are worse than the tile
+alone at every corner, so the hand-off Liberty must come from the switching
+bus's parasitics. Setup has not yet been closed with the bus present. No
+repair has been made.
+
+Fix and second run
+------------------
+
+Three changes followed, in the layout scripts of commit 7c046ee:
+
+* The clock routes on M4 to M6 only, so no clock wire runs beside the bus.
+* The last repair on extracted wires in the route stage works on an
+  extraction with the switching bus, folded as above, instead of the tile
+  alone.
+* The slow hand-off Liberty view is written from the switching case. The
+  fast view stays with the tile alone, which is the worse case for hold once
+  the clock is off M7.
+
+The layout was rebuilt from the floorplan with these scripts (and the grid and
+outline of commits 67f1a5c and ae5d8b6), and ``make coupling`` timed its
+final database again. A second round of bus extraction and repair was tried
+and gained nothing, so the stage keeps one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile alone
+     - quiet bus
+     - switching bus
+   * - setup WNS at SS, first routed layout
+     - +12.6 ps
+     - -18.4 ps
+     - -66.3 ps
+   * - setup WNS at SS, rebuilt
+     - +16.6 ps
+     - +13.6 ps
+     - -0.8 ps
+   * - setup endpoints below zero, rebuilt
+     - 0
+     - 0
+     - 1
+   * - hold WNS at FF, rebuilt
+     - +9.6 ps
+     - +11.5 ps
+     - +11.5 ps
+
+The one endpoint left is again the fill staging clock gate, now that of
+``u_kv_buffer.g_stage[1]``, from ``kv_valid``. The port net carries 33.5 fF
+and the gate's clock arrives 115 ps after the edge, against about 313 ps for
+the registers from which the port delay counts, so its enable has about 200 ps
+less than a register path. Repair cannot shorten the port net, and the miss
+stands in the pending list with its figure.
+
+.. code-block:: text
+
+   switching, scan_en low: slow setup worst slack -0.8 ps, total negative -0.8 ps
+   Startpoint: kv_valid (input port clocked by clk)
+   Endpoint: u_kv_buffer.g_stage[1].u_gate.u_cell (rising clock gating-check end-point clocked by clk)
+     33.5  141.7   52.2  780.2 ^ kv_valid (in)
+                     -66.4  856.7   library setup time
+
+Not checked
+-----------
+
+* A bus that switches with a net lowers its coupling towards zero and makes
+  the data faster. That hold case was not run, because both bus runs count
+  the coupling at one or two times on clocks and data alike.
+* Crosstalk by timing windows was not analysed. Every coupling counts as
+  ground, times one or two.
+* A wire on every reserved track for the full die height is assumed. The
+  chip's bus may use fewer tracks or other widths.
+* The sign-off command extracts the tile alone, so its timing does not see
+  the bus.
+* The first run timed the final database of the first routed run only, and
+  the second run the rebuilt layout.
