@@ -100,8 +100,8 @@ FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/tracks.tcl flow/macro
     flow/pins.py flow/pdn.tcl
 SCAN_REPLACE_INPUTS := $(FLOW_COMMON) flow/scan_replace.tcl
 SLICE_PLACE_INPUTS := $(FLOW_COMMON) flow/slice_place.tcl
-PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl
-CTS_INPUTS := $(FLOW_COMMON) flow/closing.tcl flow/cts.tcl
+PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl
+CTS_INPUTS := $(FLOW_COMMON) flow/closing.tcl flow/cts.tcl flow/scan_stitch.tcl
 ROUTE_INPUTS := $(FLOW_COMMON) flow/closing.tcl flow/bus.tcl flow/route.tcl
 FINAL_INPUTS := $(FLOW_COMMON) flow/closing.tcl flow/final.tcl flow/gds.py flow/picture.tcl
 

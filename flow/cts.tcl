@@ -182,6 +182,19 @@ foreach buffer $sram_buffers {
     $buffer setDoNotTouch 1
 }
 
+# Scan chains again, by clock leaf. Neighbours from placement mostly sit on
+# different leaves, whose skew is longer than the short QN to SI paths, so
+# hold repair would else pad most of them. Buffers that fed only an SI before
+# are taken out. No cell moves.
+source flow/scan_stitch.tcl
+set scan_branch_depth 3
+set scan_chains [scan_leaf_chains $block [scan_chain_count $block] $scan_branch_depth]
+set stage_chains [file join $::env(BUILD) [file tail [file rootname $::env(OUT_DB)]]_scan_chains.csv]
+set removed [scan_stitch $block $scan_chains [list [file join $::env(BUILD) scan_chains.csv] $stage_chains]]
+puts "cts: [llength $scan_chains] scan chains of [tcl::mathfunc::min {*}[lmap order $scan_chains {llength $order}]] to\
+    [tcl::mathfunc::max {*}[lmap order $scan_chains {llength $order}]] flops stitched by clock leaf,\
+    [scan_leaf_changes $scan_chains] changes of leaf, $removed buffers taken out"
+
 # port budgets from the tree
 estimate_parasitics -placement
 set ::clock_tree_built 1

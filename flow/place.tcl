@@ -17,101 +17,31 @@ write_db ${stage_db}_global.odb
 # Scan chains by location: 32 strips of equal flop count from west to east,
 # each chain going north through the west half of its strip and back south
 # through the east half, from scan_in[i] to scan_out[i] on the south edge.
-proc centre {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc port_net {name} {
-    set term [$::block findBTerm $name]
-    set net [$term getNet]
-    if {$net eq "NULL" || $net eq ""} {
-        set net [odb::dbNet_create $::block $name]
-        $term connect $net
-    }
-    return $net
-}
-
-proc output_net {flop index} {
-    set pin [$flop findITerm QN]
-    set net [$pin getNet]
-    if {$net eq "NULL" || $net eq ""} {
-        set net [odb::dbNet_create $::block scan_chain_$index]
-        $pin connect $net
-    }
-    return $net
-}
+# The clock tree stage stitches them again by clock leaf.
+source flow/scan_stitch.tcl
 
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]]} {
-        lappend flops [list $inst {*}[centre $inst]]
+        lappend flops [list $inst {*}[scan_centre $inst]]
     }
 }
 set flops [lsort -integer -index 1 $flops]
-set chain_count 32
+set chain_count [scan_chain_count $block]
 set total [llength $flops]
 set synchronizers 0
-set report [open [file join $::env(BUILD) scan_chains.csv] w]
-puts $report "chain,position,instance"
-
+set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set strip [lrange $flops [expr {$chain * $total / $chain_count}] [expr {($chain + 1) * $total / $chain_count - 1}]]
     set half [expr {[llength $strip] / 2}]
     set north [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
     set south [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
     set order [lmap item [concat $north $south] {lindex $item 0}]
-
-    # A chain must not end on the first stage of a synchronizer.
-    foreach inst $order {
-        if {[string match -nocase *sync* [$inst getName]]} {
-            incr synchronizers
-        }
-    }
-    if {[string match -nocase *sync* [[lindex $order end] getName]]} {
-        set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
-    }
-
-    set previous [port_net "scan_in\[$chain\]"]
-    set position 0
-    foreach inst $order {
-        # the fixed lane registers are kept from changes but for this one
-        set kept [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
-        set input [$inst findITerm SI]
-        $input disconnect
-        $input connect $previous
-        set previous [output_net $inst "${chain}_$position"]
-        $inst setDoNotTouch $kept
-        puts $report "$chain,$position,[string map {\\ ""} [$inst getName]]"
-        incr position
-    }
-
-    # The tied scan output is driven from the last flop instead, through the
-    # buffer that drove it, or a new one.
-    set out_net [port_net "scan_out\[$chain\]"]
-    set driver {}
-    foreach pin [$out_net getITerms] {
-        if {[$pin isOutputSignal]} {
-            set driver $pin
-        }
-    }
-    if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        set input [[$driver getInst] findITerm A]
-        $input disconnect
-        $input connect $previous
-    } else {
-        if {$driver ne ""} {
-            $driver disconnect
-        }
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$chain]
-        [$buffer findITerm A] connect $previous
-        [$buffer findITerm Y] connect $out_net
-        $buffer setLocation {*}[centre [lindex $order end]]
-        $buffer setPlacementStatus PLACED
-    }
+    incr synchronizers [scan_synchronizer_count $order]
+    lappend chains [scan_synchronizer_off_end $order]
 }
-close $report
+set stage_chains [file join $::env(BUILD) [file tail $stage_db]_scan_chains.csv]
+scan_stitch $block $chains [list [file join $::env(BUILD) scan_chains.csv] $stage_chains]
 puts "scan: $total flops in $chain_count chains of [expr {$total / $chain_count}] to [expr {($total + $chain_count - 1) / $chain_count}]"
 puts "scan: $synchronizers flops named as synchronizer stages"
 
