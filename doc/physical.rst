@@ -135,5 +135,16 @@ Scan
 
 The flops of the netlist are swapped for SDFH scan flops after the floorplan,
 and 32 chains of 895 or 896 flops are stitched by location after the first
-global placement. ``scan_en`` drives every scan enable and the test enable of
-every clock gate through a buffer tree.
+global placement. Each chain runs north through the west half of its strip
+and back south through the east half. ``scan_en`` drives every scan enable and
+the test enable of every clock gate through a buffer tree.
+
+Once the clock tree stands, the chains are stitched again in strips of equal
+flop count from west to east, so that neighbours in a chain share a clock
+leaf. A leaf's flops stay together, leaves of one branch three levels up
+follow each other, and within a leaf the flops follow by nearest neighbour. Neighbours on different leaves see the leaves' skew, which
+is longer than the short QN to SI path, so hold repair would pad most of them.
+On the layout of commit 070daff this took the hold buffers from 10,426 to
+4,005 and the routed cells from 131,068 to 124,794. No chain ends on a
+synchronizer's first stage, and the chains mix ``clk`` and ``clk_ctl`` flops,
+since both clocks shift together.

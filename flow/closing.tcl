@@ -76,7 +76,7 @@ proc scan_enable_tree {block} {
 # Setup is repaired with scan_en low, as the functional mode is signed off,
 # and the scan_en tree is held meanwhile, since it has no timed path then.
 # Hold is repaired with scan_en free, so that shift paths are covered too.
-proc repair_setup_and_hold {block hold_margin {setup_margin 0}} {
+proc repair_setup {block setup_margin} {
     set scan_tree [scan_enable_tree $block]
     foreach inst $scan_tree {
         $inst setDoNotTouch 1
@@ -87,5 +87,9 @@ proc repair_setup_and_hold {block hold_margin {setup_margin 0}} {
     foreach inst $scan_tree {
         $inst setDoNotTouch 0
     }
+}
+
+proc repair_setup_and_hold {block hold_margin {setup_margin 0}} {
+    repair_setup $block $setup_margin
     repair_timing -hold -hold_margin $hold_margin
 }

@@ -47,27 +47,47 @@ unset_case_analysis [get_ports scan_en]
 set drc_report [file join $::env(BUILD) route_drc.rpt]
 detailed_route -output_drc $drc_report
 
-# Repair on extracted wires, with the chip's bus on the reserved M7 tracks
-# switching against every net beside it, so that its couplings count twice.
-# The routes move the clock arrivals and the register nearest to the mean by
-# a few ps, so the ends left short get a last repair, and the router then
-# mends the touched nets. A switching bus took 79 ps of setup at SS from the
-# first routed layout, which was repaired without it (runs/m7_coupling.rst).
-# Sign-off extracts on its own and read 1.2 ps less setup slack than this
-# stage on that layout, so setup is repaired to 10 ps.
+# Repair on extracted wires. The routes move the clock arrivals and the
+# register nearest to the mean by a few ps, so the ends left short get a last
+# repair, and the router then mends the touched nets. Setup is repaired first
+# with the chip's bus on the reserved M7 tracks, switching against every net
+# beside it, so that its couplings count twice. A switching bus took 79 ps of
+# setup at SS from the first routed layout, which was repaired without it
+# (runs/m7_coupling.rst). Hold is repaired afterwards on the tile alone,
+# whose wires are the faster. Sign-off extracts on its own and read 1.2 ps
+# less setup slack than this stage on the first routed layout, so setup is
+# repaired to 10 ps.
 set stage [file rootname $::env(OUT_DB)]
 set routed_hold_margin 6
 set routed_setup_margin 10
-set bus [add_bus_wires $block reserved_m7_]
-add_bus_terminals $block reserved_m7_
+
+# The repair times the nets that it changes on their global routes, without
+# the bus, so a second round on a new extraction takes up what it left.
+foreach round {1 2} {
+    set bus [add_bus_wires $block reserved_m7_]
+    add_bus_terminals $block reserved_m7_
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $stage.bus_listed.spef
+    remove_bus_wires $bus
+    fold_bus_couplings $stage.bus_listed.spef $stage.bus.spef reserved_m7_ 2.0
+    read_spef $stage.bus.spef
+    read_sdc $::env(SDC)
+    set_case_analysis 0 [get_ports scan_en]
+    report_corner_slack "detailed route, round $round, switching bus, scan_en low"
+    unset_case_analysis [get_ports scan_en]
+    global_route -start_incremental
+    repair_setup $block $routed_setup_margin
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report
+}
+
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage.bus_listed.spef
-remove_bus_wires $bus
-fold_bus_couplings $stage.bus_listed.spef $stage.bus.spef reserved_m7_ 2.0
-read_spef $stage.bus.spef
+write_spef $stage.spef
+read_spef $stage.spef
 read_sdc $::env(SDC)
 set_case_analysis 0 [get_ports scan_en]
-report_corner_slack "detailed route, switching bus, scan_en low"
+report_corner_slack "detailed route, setup repaired with the bus, scan_en low"
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
 repair_setup_and_hold $block $routed_hold_margin $routed_setup_margin
