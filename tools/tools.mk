@@ -7,11 +7,14 @@ PNR = laypnr -threads $(THREADS) -no_init -no_splash -exit
 PNR_VERSION = $(shell laypnr -version)
 
 # equivalence of a netlist with the RTL
-EQUIV_REFERENCE = gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBS))
+EQUIV_REFERENCE = gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBS)) \
+    $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS))
 EQUIV = eqcheck --config
 
 # The checker refuses inputs in its working folder or behind a link, so the job
 # runs in the real build folder and names its inputs one folder below.
+# Under no_guess a cell that the libraries lack stops the job, instead of being
+# dropped from the netlist with a note in the verdict.
 define EQUIV_JOB
 input_paths:
   - ['inputs/reference.v', 'inputs/reference.v.boxes']
@@ -25,6 +28,7 @@ coarse_cells: true
 clock: ['clk']
 constants: {scan_en: 0}
 hints: ['inputs/stages']
+no_guess: true
 threads: $(THREADS)
 budget_wall_s: $(EQUIV_SECONDS)
 report_json: 'report.json'
