@@ -142,13 +142,14 @@ handoff: $(BUILD)/7_final.odb coupling
 
 # sign-off
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_OPTIONS ?=
 EARLY_DB ?= $(BUILD)/4_place.def
 
 # The project's own checks run after the command whatever its verdict, and
 # the target fails if either fails.
 signoff: final handoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) checks CHECK_DEF=$(BUILD)/7_final.def CLOCK_DEF=$(BUILD)/7_final.def || status=1; \
 	exit $$status
 
@@ -157,26 +158,51 @@ early: $(EARLY_DB)
 
 # continuous integration: the RTL checks, the flow through detailed routing,
 # the early constraint check on the placed design, the project's own checks
-# and equivalence of the synthesized netlist
+# and equivalence of the routed netlist
 ci: route
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_rtl
 	$(MAKE) early
-	$(MAKE) check-floorplan check-cells CHECK_DEF=$(BUILD)/4_place.def
-	$(MAKE) check-xprop check-scan
+	$(MAKE) check-floorplan check-cells check-scan CHECK_DEF=$(BUILD)/6_route.def
+	$(MAKE) check-xprop check-contracts
 	$(MAKE) equiv
 
-# equivalence of a netlist with the RTL, by default the synthesized one
+# Equivalence of a netlist with the RTL, by default the routed one. The RTL
+# ties scan_out low and the netlist drives it from the chains, so the port is
+# taken off both sides, with scan_en held low.
 EQUIV_DIR := $(BUILD)/equiv
-EQUIV_NETLIST ?= $(NETLIST)
+EQUIV_LOG := $(LOGS)/equiv.log
+EQUIV_NETLIST ?= $(BUILD)/6_route.v
+EQUIV_REMOVED_PORTS := scan_out
+PHYSICAL_CELLS := $(foreach vt,R L SL,TAPCELL_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+$(BUILD)/6_route.v $(BUILD)/7_final.v: $(BUILD)/%.v: $(BUILD)/%.odb ;
+
+# The copy for the check turns each removed output into a wire and drops the
+# instances of physical-only cells, such as the fill in 7_final.v.
+define EQUIV_COPY
+my %removed = map { $$_ => 0 } qw($(EQUIV_REMOVED_PORTS));
+my $$physical = join "|", qw($(PHYSICAL_CELLS));
+s{^(module\s+$(DESIGN)\s*\()([^)]*)\)}{
+    my @ports = split /\s*,\s*/, $$2 =~ s/^\s+|\s+$$//gr;
+    $$removed{$$_}++ for grep { exists $$removed{$$_} } @ports;
+    $$1 . join(", ", grep { !exists $$removed{$$_} } @ports) . ")"
+}me or die "no module $(DESIGN)\n";
+for my $$port (sort keys %removed) {
+    $$removed{$$port} and s{^(\s*)output(\s+\[[^\]]*\])?\s+$$port\s*;}{$${1}wire$${2} $$port;}m
+        or die "$$port is not an output of $(DESIGN)\n";
+}
+$$_ = join "", grep { !/^\s*(?:$$physical)\s+\S+\s*\(\s*\);$$/ } split /^/m;
+endef
+export EQUIV_COPY
 
 equiv: $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_DIR)
-	@mkdir -p $(EQUIV_DIR)/inputs $(LOGS)
+	@mkdir -p $(EQUIV_DIR)/inputs $(dir $(EQUIV_LOG))
 	$(EQUIV_REFERENCE) -o $(EQUIV_DIR)/inputs/reference.v $(RTL_FILES)
-	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/inputs/netlist.v
+	perl -0777 -pe "$$EQUIV_COPY" $(EQUIV_NETLIST) > $(EQUIV_DIR)/inputs/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
 	printf '%s\n' "$$EQUIV_JOB" > $(EQUIV_DIR)/job.yaml
-	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) job.yaml 2>&1 | tee $(CURDIR)/$(LOGS)/equiv.log
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) job.yaml 2>&1 | tee $(abspath $(EQUIV_LOG))
 
 clean:
 	rm -rf $(BUILD)

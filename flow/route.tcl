@@ -97,6 +97,7 @@ detailed_route -output_drc $drc_report
 
 write_db $::env(OUT_DB)
 write_def $::env(OUT_DEF)
+write_verilog -remove_cells [list $tap_master] $stage.v
 
 # router violations, by whether a signal net takes part
 set channel [open $drc_report r]

@@ -155,11 +155,30 @@ check-contracts-faults:
 	    echo "$$fault: $$(tail -1 $$name.log)"; \
 	done
 
+# Damaged copies of the equivalence netlist. A case expects a difference or no
+# answer, and either fails the equivalence target.
+check-equiv-faults: $(EQUIV_NETLIST)
+	@mkdir -p $(CHECK_DIR)/faults
+	@for fault in tests/cases/checks/equiv/*.sed; do \
+	    name=$(CHECK_DIR)/faults/equiv_$$(basename $$fault .sed); \
+	    sed -f $$fault $(EQUIV_NETLIST) > $$name.v; \
+	    if cmp -s $(EQUIV_NETLIST) $$name.v; then echo "$$fault changes nothing"; exit 1; fi; \
+	    case $$(sed -n 's/^# expect: //p' $$fault) in \
+	        different) verdict=$(EQUIV_DIFFERENT) ;; \
+	        open) verdict=$(EQUIV_OPEN) ;; \
+	        *) echo "$$fault: no expectation"; exit 1 ;; \
+	    esac; \
+	    if $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$$name.v EQUIV_DIR=$$name EQUIV_LOG=$$name.log \
+	        > $$name.make.log 2>&1; \
+	    $(call expect_failure,$$name.log,"$$verdict"); \
+	    rm -rf $$name $$name.v; \
+	done
+
 checks: check-floorplan check-cells check-xprop check-scan check-clock check-contracts
 
-check-faults: check-floorplan-faults check-cells-faults check-xprop-faults check-scan-faults check-clock-faults \
+check-faults: check-floorplan-faults check-cells-faults check-xprop-faults check-scan-faults check-clock-faults check-equiv-faults \
     check-contracts-faults
 
 .PHONY: checks check-faults check-floorplan check-floorplan-faults check-cells check-cells-faults check-xprop \
-    check-xprop-faults check-scan check-scan-faults check-clock check-clock-faults \
+    check-xprop-faults check-scan check-scan-faults check-clock check-clock-faults check-equiv-faults \
     check-contracts check-contracts-faults
