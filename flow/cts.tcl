@@ -18,12 +18,16 @@ set dbu [$block getDbUnitsPerMicron]
 # Port buffers. A port that switches reaches the logic through a buffer of its
 # own: where placement left a port wired to a gate or register, the port keeps
 # its net with a new buffer on it, and the cells move to a net behind the
-# buffer. Ports driven by tie cells are constant and keep their nets. The
-# buffers and port nets are held, since timing repair would else take some
-# buffers out again on the paths to clock gate enables.
+# buffer. Where placement left only buffers on the port, the net and those
+# buffers are held as they are, since the later repairs rebuilt logic around
+# them and wired kv_valid and desc_valid to gates again. Ports driven by tie
+# cells are constant and keep their nets. The buffers and port nets are held,
+# since timing repair would else take some buffers out again on the paths to
+# clock gate enables.
 set port_buffer BUFx4_ASAP7_75t_R
 set master [[ord::get_db] findMaster $port_buffer]
 set buffered 0
+set held 0
 foreach term [$block getBTerms] {
     set net [$term getNet]
     if {[$term getSigType] ne "SIGNAL" || $net eq "NULL" || [$term getName] eq "clk"} {
@@ -33,14 +37,22 @@ foreach term [$block getBTerms] {
     set constant 0
     foreach pin [$net getITerms] {
         set cell [[$pin getInst] getMaster]
-        if {![regexp {^(BUF|INV)} [$cell getName]]} {
+        if {![string match BUF* [$cell getName]]} {
             set logic 1
         }
         if {[string match TIE* [$cell getName]]} {
             set constant 1
         }
     }
-    if {!$logic || $constant} {
+    if {$constant || [llength [$net getITerms]] == 0} {
+        continue
+    }
+    if {!$logic} {
+        foreach pin [$net getITerms] {
+            [$pin getInst] setDoNotTouch 1
+        }
+        $net setDoNotTouch 1
+        incr held
         continue
     }
     set name [$term getName]
@@ -72,7 +84,7 @@ foreach term [$block getBTerms] {
     incr buffered
 }
 detailed_placement
-puts "cts: $buffered ports buffered"
+puts "cts: $buffered ports buffered, $held ports held with the buffers that placement gave them"
 
 # The SRAM clock pins are taken off the clock before the tree, which would
 # else drive them over the long channel wires at the leaf level, and get a
