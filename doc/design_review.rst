@@ -122,6 +122,5 @@ Second review
      - An extra timing run with wires on every reserved track, and the
        Liberty models from the worse of the two. The routed repair works on
        an extraction with the bus, and the clock stays off M7.
-     - ``make coupling``: quiet bus +13.6 ps, switching bus -0.8 ps at one
-       clock gate enable, listed as open in the pending list
-       (runs/m7_coupling.rst)
+     - ``make coupling``: quiet bus +6.8 ps, switching bus -22.2 ps at 19
+       endpoints, listed as open in the pending list (runs/m7_coupling.rst)

@@ -42,12 +42,14 @@ left free for the chip's KV distribution bus, and the tile's LEF shows those
 tracks free. The tile's last timing repair counts a bus wire on every
 reserved track, switching against the tile's nets, so that each coupling to
 it counts twice, and no clock net of the tile runs on M7. With the bus quiet
-the tile meets setup at SS with 13.6 ps to spare. With it switching, the
-``kv_valid`` input misses by 0.8 ps at one clock gate enable, so the chip
-should give that input about 1 ps more than its budget or keep the bus wires
-beside it quiet in that cycle (see the review table, second review, case 4).
-The SS Liberty view is written with the switching bus, the FF view without
-it.
+the tile meets setup at SS with 6.8 ps to spare. With every bus wire
+switching against its neighbours, 19 endpoints miss by up to 22.2 ps, the
+worst two at the fill staging clock gates behind ``kv_valid``. The chip
+should give ``kv_valid`` about 23 ps more than its budget. The other 17
+endpoints miss by under 13 ps, and only if every bus wire beside their nets
+switches against them in the same window (see the review table, second
+review, case 4). The SS Liberty view is written with the switching bus, the
+FF view without it.
 
 The supply pins ``VDD`` and ``VSS`` are M9 straps, 0.8 um wide, one of each
 net every 2.688 um across the whole die. Of the 2.5% of static drop per rail,

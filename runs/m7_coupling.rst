@@ -231,6 +231,51 @@ stands in the pending list with its figure.
      33.5  141.7   52.2  780.2 ^ kv_valid (in)
                      -66.4  856.7   library setup time
 
+Third run, with the chains stitched by leaf
+-------------------------------------------
+
+Once the scan chains were stitched again by clock leaf after the tree
+(commit 3467d6a), the same repair left hold at FF at +3.6 ps on the tile
+alone, because hold repair saw the data slowed by the bus, and the switching
+case at -36.6 ps, because the repair times the nets that it changes on their
+global routes without the bus. The route stage now repairs setup twice on a
+fresh switching-bus extraction and then setup and hold on the tile alone
+(commit ca75255). The layout rebuilt from a clean checkout of that commit
+gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile alone
+     - quiet bus
+     - switching bus
+   * - setup WNS at SS
+     - +11.3 ps
+     - +5.4 ps
+     - -15.3 ps
+   * - setup endpoints below zero
+     - 0
+     - 0
+     - 33
+   * - hold WNS at FF
+     - +9.4 ps
+     - +10.3 ps
+     - +7.5 ps
+
+The two worst endpoints are the fill staging clock gates behind ``kv_valid``
+(-15.3 and -12.5 ps). The other 31 miss by under 7 ps, in the PV
+accumulators, the query macro's write data, ``partial_out`` and the
+``kv_ready`` and ``desc_ready`` outputs. One round of bus repair gave -36.6 ps
+and the second -15.3 ps, so each round on extracted wires gains less, and
+the stage stops at two.
+
+With the port nets held (commit e3dc112), the layout rebuilt once more gave
++12.2 ps for the tile alone, +6.8 ps with the quiet bus and -22.2 ps at 19
+endpoints with the switching bus, hold at FF +12.1 ps. The worst two are
+again the fill staging clock gates behind ``kv_valid`` (-22.2 and -19.6 ps),
+and the rest miss by under 13 ps.
+
 Not checked
 -----------
 
