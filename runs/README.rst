@@ -47,9 +47,48 @@ below the table give the paths, causes and fixes.
      - 0 router violations on signal nets; 24 DRC markers (M6.AUX.3)
      - 20,875
 
+   * - grid stacks, bus repair (clean worktree)
+     - 7c046ee
+     - GDS, make coupling
+     - +16.6 (bus: +13.6 quiet, -0.8 switching)
+     - 0
+     - +9.6
+     - 0 over real capacity
+     - 0 router violations; no bent M4 to M8 shape in the GDS
+     - 21,037
+   * - scan chains by clock leaf, scripts of 070daff
+     - 070daff and the stitch scripts
+     - detailed route
+     - +10.5
+     - 0
+     - +12.2
+     - 0 over real capacity
+     - 0 router violations
+     - 
+   * - second whole sign-off, clean clone
+     - ca75255
+     - GDS, whole sign-off (FAIL: electrical port_buffers; drc and record on stale pending rows)
+     - +14.7
+     - 0
+     - +3.0 (shift, FF)
+     - 0 over real capacity
+     - 0 router violations; no M6.AUX.3 in the sampled windows
+     - 20,514
+   * - third whole sign-off, clean clone
+     - eacf07c
+     - GDS, hand-off views, whole sign-off: SIGNOFF PASS
+     - +18.5
+     - 0
+     - +11.4
+     - 0 over real capacity; 6,077 edges over the adjusted capacity
+     - 0 router violations; 0 DRC markers beyond the stock rules
+     - 20,408
+
 Records
 -------
 
 * `First synthesis <first_synthesis.rst>`_
 * `First placement <first_placement.rst>`_
 * `First route and sign-off <first_route.rst>`_
+* `Timing with the bus on the reserved M7 tracks <m7_coupling.rst>`_
+* `Second and third whole sign-off runs <second_signoff.rst>`_
