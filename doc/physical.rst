@@ -89,6 +89,12 @@ Pins
      - M5
      - ``clk`` at the centre, resets, ``ctl_phase``, scan
 
+Every port but ``clk`` and the tied ones reaches the logic through buffers
+only. The clock tree stage gives a port with a gate or an inverter on its net
+a BUFx4 of its own next to the pin, and holds the net and that buffer. A port
+that placement left with buffers alone keeps them, held as placed, since the
+later repairs would otherwise rebuild logic onto the port net.
+
 Routing layers
 --------------
 
