@@ -94,5 +94,55 @@ source $pin_script
 source flow/pdn.tcl
 obstruct_reserved_tracks
 
+# No signal on M7 over the KV macros. A wire there runs beside a reserved
+# track for the macro's full height, and the router took M7 for the long north
+# port nets because of its lower resistance, so kv_valid coupled 13 fF to the
+# chip's bus (runs/m7_coupling.rst). M5 has free tracks over the macros. The
+# obstructions fill the gaps between the grid's M7 pads, with a track's
+# spacing to them, and the channels keep M7 for the macros' pins.
+set m7 [[ord::get_db_tech] findLayer M7]
+set clearance [expr {round(0.064 * $dbu)}]
+set strips 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+        continue
+    }
+    set macro [$inst getBBox]
+    set taken {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box xMax] < [$macro xMin] || [$box xMin] > [$macro xMax] ||
+                    [$box yMax] < [$macro yMin] || [$box yMin] > [$macro yMax]} {
+                    continue
+                }
+                if {[$box isVia]} {
+                    set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                    set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                } else {
+                    set layers [list [[$box getTechLayer] getName]]
+                }
+                if {"M7" in $layers} {
+                    lappend taken [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+                }
+            }
+        }
+    }
+    set x [$macro xMin]
+    foreach span [lsort -integer -index 0 $taken] {
+        lassign $span low high
+        if {$low > $x} {
+            odb::dbObstruction_create $block $m7 $x [$macro yMin] $low [$macro yMax]
+            incr strips
+        }
+        set x [expr {max($x, $high)}]
+    }
+    if {$x < [$macro xMax]} {
+        odb::dbObstruction_create $block $m7 $x [$macro yMin] [$macro xMax] [$macro yMax]
+        incr strips
+    }
+}
+puts "floorplan: $strips M7 obstructions over the KV macros"
+
 write_db $::env(OUT_DB)
 write_def $::env(OUT_DEF)
