@@ -89,7 +89,9 @@ proc repair_setup {block setup_margin} {
     }
 }
 
+# Hold repair keeps the setup margin too, so that it puts its delay on the
+# early branch of a path that merges with a late one, not behind the merge.
 proc repair_setup_and_hold {block hold_margin {setup_margin 0}} {
     repair_setup $block $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 }
