@@ -174,10 +174,10 @@ check-equiv-faults: $(EQUIV_NETLIST)
 	    rm -rf $$name $$name.v; \
 	done
 
-checks: check-floorplan check-cells check-xprop check-scan check-clock check-contracts
+checks: check-floorplan check-cells check-xprop check-scan check-clock check-contracts check-coupling
 
 check-faults: check-floorplan-faults check-cells-faults check-xprop-faults check-scan-faults check-clock-faults check-equiv-faults \
-    check-contracts-faults
+    check-contracts-faults check-coupling-faults
 
 .PHONY: checks check-faults check-floorplan check-floorplan-faults check-cells check-cells-faults check-xprop \
     check-xprop-faults check-scan check-scan-faults check-clock check-clock-faults check-equiv-faults \

@@ -23,4 +23,24 @@ $(eval $(call coupling_case,switching,tile quiet))
 coupling: $(COUPLING_DIR)/switching.done
 	@grep -h '^[a-z]*\(, scan_en low\)\?: \(slow\|fast\) ' $(addprefix $(COUPLING_DIR)/,tile.log quiet.log switching.log)
 
-.PHONY: coupling
+# setup and hold of each case against zero
+check-coupling: $(COUPLING_DIR)/switching.done
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/check_coupling.py $(COUPLING_DIR) 2>&1 | tee $(CHECK_DIR)/coupling.log
+
+# Damaged copies of one case's log, beside the other two.
+check-coupling-faults: $(COUPLING_DIR)/switching.done
+	@mkdir -p $(CHECK_DIR)/faults
+	@for fault in tests/cases/checks/coupling/*.sed; do \
+	    name=$(CHECK_DIR)/faults/coupling_$$(basename $$fault .sed); \
+	    case=$$(sed -n 's/^# input: //p' $$fault); \
+	    rm -rf $$name; mkdir -p $$name; cp $(addprefix $(COUPLING_DIR)/,tile.log quiet.log switching.log) $$name/; \
+	    sed -f $$fault $(COUPLING_DIR)/$$case.log > $$name/$$case.log; \
+	    if cmp -s $(COUPLING_DIR)/$$case.log $$name/$$case.log; then echo "$$fault changes nothing"; exit 1; fi; \
+	    expect=$$(sed -n 's/^# expect: //p' $$fault); \
+	    if python3 scripts/check_coupling.py $$name > $$name.log 2>&1; \
+	    $(call expect_failure,$$name.log,"^coupling: $$expect"); \
+	    rm -rf $$name; \
+	done
+
+.PHONY: coupling check-coupling check-coupling-faults
