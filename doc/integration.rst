@@ -39,17 +39,13 @@ Routing and power
 
 The tile uses M1 to M7 for signals. Every third M7 track over the tile is
 left free for the chip's KV distribution bus, and the tile's LEF shows those
-tracks free. The tile's last timing repair counts a bus wire on every
+tracks free. No clock net of the tile runs on M7, and no signal runs on M7
+over the KV macros. The tile's last timing repair counts a bus wire on every
 reserved track, switching against the tile's nets, so that each coupling to
-it counts twice, and no clock net of the tile runs on M7. With the bus quiet
-the tile meets setup at SS with 6.8 ps to spare. With every bus wire
-switching against its neighbours, 19 endpoints miss by up to 22.2 ps, the
-worst two at the fill staging clock gates behind ``kv_valid``. The chip
-should give ``kv_valid`` about 23 ps more than its budget. The other 17
-endpoints miss by under 13 ps, and only if every bus wire beside their nets
-switches against them in the same window (see the review table, second
-review, case 4). The SS Liberty view is written with the switching bus, the
-FF view without it.
+it counts twice. With the bus quiet the tile meets setup at SS with 11.9 ps
+to spare, and with every bus wire switching against its neighbours with
+5.4 ps (``make coupling`` on the layout of commit 8ceae77). The SS Liberty
+view is written with the switching bus, the FF view without it.
 
 The supply pins ``VDD`` and ``VSS`` are M9 straps, 0.8 um wide, one of each
 net every 2.688 um across the whole die. Of the 2.5% of static drop per rail,
@@ -62,3 +58,9 @@ Hand-off views
 ``make handoff`` writes the GDS, the abstract LEF, the routed netlist, the SDC
 of each mode, SPEF and Liberty timing views for the SS and FF corners, each
 view from a session with one corner loaded.
+The views are written from the functional constraints without the inputs'
+driving cell, which the timing model would otherwise count into every arc
+from an input. ``make check-views`` holds the LEF's and both Liberty views'
+pins to the netlist's ports, each view to its corner's voltage (0.63 V and
+0.77 V), and every output's clock-to-output time to be shorter at FF than at
+SS, which a fast view written with the slow corner loaded would break.

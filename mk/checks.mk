@@ -174,11 +174,36 @@ check-equiv-faults: $(EQUIV_NETLIST)
 	    rm -rf $$name $$name.v; \
 	done
 
-checks: check-floorplan check-cells check-xprop check-scan check-clock check-contracts check-coupling
+# hand-off views: ports against the netlist, each view's corner, and clock to
+# output faster at FF than at SS
+VIEW_FILES = $(addprefix $(HANDOFF_DIR)/,$(DESIGN).v $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib)
+views_check = python3 scripts/check_views.py --top $(DESIGN) --netlist $(1)/$(DESIGN).v --lef $(1)/$(DESIGN).lef \
+    --slow $(1)/$(DESIGN)_ss.lib --fast $(1)/$(DESIGN)_ff.lib --slow-voltage 0.63 --fast-voltage 0.77
+
+check-views:
+	@mkdir -p $(CHECK_DIR)
+	$(call views_check,$(HANDOFF_DIR)) 2>&1 | tee $(CHECK_DIR)/views.log
+
+check-views-faults:
+	@mkdir -p $(CHECK_DIR)/faults
+	@for fault in tests/cases/checks/views/*.sed; do \
+	    name=$(CHECK_DIR)/faults/views_$$(basename $$fault .sed); \
+	    from=$$(sed -n 's/^# from: //p' $$fault); to=$$(sed -n 's/^# to: //p' $$fault); \
+	    rm -rf $$name; mkdir -p $$name; cp $(VIEW_FILES) $$name/; \
+	    sed -f $$fault $(HANDOFF_DIR)/$$from > $$name/$$to.damaged; \
+	    if cmp -s $(HANDOFF_DIR)/$$to $$name/$$to.damaged; then echo "$$fault changes nothing"; exit 1; fi; \
+	    mv $$name/$$to.damaged $$name/$$to; \
+	    expect=$$(sed -n 's/^# expect: //p' $$fault); \
+	    if $(call views_check,$$name) > $$name.log 2>&1; \
+	    $(call expect_failure,$$name.log,"^views: $$expect: .*FAIL$$"); \
+	    rm -rf $$name; \
+	done
+
+checks: check-floorplan check-cells check-xprop check-scan check-clock check-contracts check-coupling check-views
 
 check-faults: check-floorplan-faults check-cells-faults check-xprop-faults check-scan-faults check-clock-faults check-equiv-faults \
-    check-contracts-faults check-coupling-faults
+    check-contracts-faults check-coupling-faults check-views-faults
 
 .PHONY: checks check-faults check-floorplan check-floorplan-faults check-cells check-cells-faults check-xprop \
     check-xprop-faults check-scan check-scan-faults check-clock check-clock-faults check-equiv-faults \
-    check-contracts check-contracts-faults
+    check-contracts check-contracts-faults check-views check-views-faults
