@@ -121,6 +121,7 @@ Second review
      - medium
      - An extra timing run with wires on every reserved track, and the
        Liberty models from the worse of the two. The routed repair works on
-       an extraction with the bus, and the clock stays off M7.
-     - ``make coupling``: quiet bus +6.8 ps, switching bus -22.2 ps at 19
-       endpoints, listed as open in the pending list (runs/m7_coupling.rst)
+       an extraction with the bus, the clock stays off M7, and no signal
+       runs on M7 over the KV macros.
+     - ``make coupling``: quiet bus +11.9 ps, switching bus +5.4 ps once
+       M7 was closed over the KV macros (runs/m7_coupling.rst, fourth run)

@@ -106,6 +106,14 @@ carries an obstruction as wide as a wire, so that no wire, pin or via pad of
 the tile comes nearer to it than the spacing rule. There are 1,892 such
 tracks.
 
+Over the KV macros M7 is closed to the tile's signals. A wire there would run
+beside a reserved track for the macro's whole height, and the router, which
+weighs the layers' resistance, chose M7 for the north port nets with the least
+slack. The macros obstruct only M1 to M4, so these nets cross the macro row on
+M5. The floorplan fills the gaps between the grid's M7 pads over each macro
+with obstructions, and the channels between the macros keep M7 for the
+macros' pins.
+
 Power grid
 ----------
 

@@ -83,6 +83,33 @@ below the table give the paths, causes and fixes.
      - 0 over real capacity; 6,077 edges over the adjusted capacity
      - 0 router violations; 0 DRC markers beyond the stock rules
      - 20,408
+   * - M7 closed over the KV macros (worktree)
+     - d771d62
+     - GDS, make coupling
+     - +1.7 (bus: -2.9 quiet, -9.4 switching)
+     - 0
+     - +12.2
+     - 0 over real capacity
+     - 0 router violations
+     - 
+   * - hold repair with the setup margin (worktree)
+     - 8ceae77
+     - GDS, make coupling
+     - +16.5 (bus: +11.9 quiet, +5.4 switching)
+     - 0
+     - +12.2
+     - 0 over real capacity
+     - 0 router violations
+     - 20,431
+   * - fourth whole sign-off, clean clone
+     - e241563
+     - GDS, hand-off views, whole sign-off: SIGNOFF PASS
+     - +20.3
+     - 0
+     - +11.4
+     - 0 over real capacity; 5,552 edges over the adjusted capacity
+     - 0 router violations; 0 DRC markers beyond the stock rules
+     - 20,431
 
 Records
 -------
@@ -92,3 +119,4 @@ Records
 * `First route and sign-off <first_route.rst>`_
 * `Timing with the bus on the reserved M7 tracks <m7_coupling.rst>`_
 * `Second and third whole sign-off runs <second_signoff.rst>`_
+* `Fourth whole sign-off run <fourth_signoff.rst>`_

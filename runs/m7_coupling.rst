@@ -276,6 +276,66 @@ endpoints with the switching bus, hold at FF +12.1 ps. The worst two are
 again the fill staging clock gates behind ``kv_valid`` (-22.2 and -19.6 ps),
 and the rest miss by under 13 ps.
 
+Fourth run, no M7 over the KV macros
+------------------------------------
+
+On the layout of commit eacf07c the port net ``kv_valid`` ran 86.1 um on M7
+and 0.3 um on M5, and ``desc_valid`` and ``kv_ready`` were the same, while
+``fetch_valid``, ``fetch_ready`` and the ``kv_data`` nets took M5. The router
+chooses layers with their resistance in view, so it gave M7 to the long nets
+with the least slack, and every M7 wire lies beside a reserved track. The
+macros obstruct M1 to M4 only, so M5 over them was free.
+
+A global-route capacity cut on M7 over the macros changed nothing, because
+the router goes over an adjusted capacity where tracks are free. The floorplan
+now puts M7 obstructions over each KV macro in the gaps between the grid's
+pads, 216 in all (commit d771d62). Over the macro row the port nets then run
+on M5 (``kv_valid`` 86.9 um), and the switching case improved from -22.2 ps
+at 19 endpoints to -9.4 ps at one. That endpoint was the query macro's write
+data behind ``q_valid``, whose last hold repair had put a delay buffer behind
+the write mux, where the late enable meets ``q_data``, and taken the tile's
+setup from +20.0 to +1.7 ps. Given the setup margin as well, hold repair pads
+the early ``q_data`` branch instead (commit 8ceae77).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile alone
+     - quiet bus
+     - switching bus
+   * - setup WNS at SS, layout of eacf07c
+     - +12.2 ps
+     - +6.8 ps
+     - -22.2 ps
+   * - setup WNS at SS, M7 closed over the macros
+     - +1.7 ps
+     - -2.9 ps
+     - -9.4 ps
+   * - setup WNS at SS, and hold repair with the setup margin
+     - +16.5 ps
+     - +11.9 ps
+     - +5.4 ps
+   * - setup endpoints below zero, last row
+     - 0
+     - 0
+     - 0
+   * - hold WNS at FF, last row
+     - +12.2 ps
+     - +12.0 ps
+     - +11.7 ps
+
+The bus now couples 13.23 pF to 7,477 nets, against 16.93 pF to 8,063 in the
+first run, and 44 clock nets take 117.9 fF. The worst path with the switching
+bus is ``q_valid`` to ``u_q_buffer.macro_write_data[225]``, and no path from
+``kv_valid`` is among the worst.
+
+.. code-block:: text
+
+   switching, scan_en low: slow setup worst slack 5.4 ps, total negative 0.0 ps
+   switching, scan_en low: fast hold worst slack 11.7 ps, total negative 0.0 ps
+   switching, scan_en low: slow setup 0 endpoints with negative slack
+
 Not checked
 -----------
 

@@ -1,14 +1,14 @@
 name,figure,value
 attn_tile,bench_pair_rate_pct,97.8
-attn_tile,cell_area_um2,20407.9
+attn_tile,cell_area_um2,20430.7
 attn_tile,core_area_um2,33928.8
 attn_tile,die_area_um2,65980.4
 attn_tile,excepted_endpoints,0
 attn_tile,exceptions,2
-attn_tile,hold_slack_ns,0.011433
+attn_tile,hold_slack_ns,0.011367
 attn_tile,period_ns,0.833
-attn_tile,power_mw,205.973
-attn_tile,setup_slack_ns,0.018536
+attn_tile,power_mw,206.287
+attn_tile,setup_slack_ns,0.020292
 attn_tile,synth_cells,107275
 attn_tile,timed_endpoints,120524
-attn_tile,wire_length_um,1.33057e+06
+attn_tile,wire_length_um,1.33311e+06
