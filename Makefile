@@ -150,7 +150,8 @@ EARLY_DB ?= $(BUILD)/4_place.def
 signoff: final handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) || status=1; \
-	$(MAKE) checks CHECK_DEF=$(BUILD)/7_final.def CLOCK_DEF=$(BUILD)/7_final.def || status=1; \
+	$(MAKE) checks CHECK_DEF=$(BUILD)/7_final.def CLOCK_DEF=$(BUILD)/7_final.def CLOCK_SPEF=$(BUILD)/7_final.spef \
+	    || status=1; \
 	exit $$status
 
 early: $(EARLY_DB)

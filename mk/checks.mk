@@ -2,6 +2,7 @@
 CHECK_DIR := $(BUILD)/checks
 CHECK_DEF ?= $(BUILD)/4_place.def
 CLOCK_DEF ?= $(BUILD)/5_cts.def
+CLOCK_SPEF ?=
 SCAN_DEF ?= $(CHECK_DEF)
 CELLS_DESIGN ?= $(CHECK_DEF)
 XPROP_NETLIST ?= $(NETLIST)
@@ -14,7 +15,7 @@ LEF_OPTIONS = $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
 FLOORPLAN_CHECK = $(OPENROAD_PYTHON) scripts/check_floorplan.py $(LEF_OPTIONS) --floorplan $(FLOORPLAN_RECORD) \
     --scan-chains $(SCAN_CHAINS) --lane-registers $(LANE_REGISTERS)
 CLOCK_CHECK = $(OPENROAD_PYTHON) scripts/check_clock.py $(LEF_OPTIONS) $(addprefix --liberty ,$(SLOW_LIBS)) \
-    --sdc $(FUNC_SDC) --rc $(PLATFORM_DIR)/setRC.tcl
+    --sdc $(FUNC_SDC) --rc $(PLATFORM_DIR)/setRC.tcl $(addprefix --spef ,$(CLOCK_SPEF))
 
 # The kit models its cells in RVT only. The LVT and SLVT cells get copies
 # under their own names, without the shared primitives.

@@ -88,7 +88,11 @@ synthesized netlist, scan shift of 8,192 bits through all 32 chains of the
 final DEF, clock, and the contract testbench in 12 of 12 runs. The bus
 check (``make check-coupling``) and the hand-off view check (``make
 check-views``) came after that commit; run by hand on this build, both
-passed.
+passed. The clock check read placement parasitics in this run (72.5 ps of
+skew at the registers). Given the final SPEF, as ``make signoff`` now does,
+it reads 39.6 ps of skew and 303.8 ps of mean insertion at the registers at
+SS, and the SRAM clock pins 94 ps earlier on average, which the tree does on
+purpose for their hold time.
 
 The SLVT share rose by 1.5 points, because setup repair on the switching
 bus now reaches every endpoint. Mutants 102 and 104 survive as before, and

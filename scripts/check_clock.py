@@ -3,7 +3,7 @@
 
 Runs in OpenROAD's Python:
     openroad -python -no_init -no_splash -exit scripts/check_clock.py DEF --lef FILE ... --liberty FILE ...
-        --sdc FILE --rc FILE
+        --sdc FILE --rc FILE [--spef FILE]
 """
 
 import argparse
@@ -57,8 +57,10 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--rc", required=True, help="the kit's layer RC script")
+    parser.add_argument("--spef", help="extracted parasitics of the DEF, in place of placement estimates")
     options = parser.parse_args()
-    for path in [options.def_file, options.sdc, options.rc, *options.lef, *options.liberty]:
+    for path in [options.def_file, options.sdc, options.rc, *options.lef, *options.liberty,
+                 *([options.spef] if options.spef else [])]:
         if not Path(path).is_file():
             raise SystemExit(f"clock: missing {path}")
 
@@ -76,7 +78,12 @@ def main():
     design.evalTclString(f"read_sdc {options.sdc}")
     design.evalTclString(f"source {options.rc}")
     design.evalTclString("set_propagated_clock [all_clocks]")
-    design.evalTclString("estimate_parasitics -placement")
+    if options.spef:
+        design.evalTclString(f"read_spef {options.spef}")
+        wires = f"parasitics from {options.spef}"
+    else:
+        design.evalTclString("estimate_parasitics -placement")
+        wires = "placement parasitics"
     timing = Timing(design)
 
     # clock pins of registers and macros, by the clock that reaches them
@@ -101,7 +108,7 @@ def main():
             continue
         sinks[clock][kind].append(arrival)
 
-    print(f"clock: {options.def_file}, propagated clocks, placement parasitics, slow corner")
+    print(f"clock: {options.def_file}, propagated clocks, {wires}, slow corner")
     print(f"clock: {len(fanouts)} clock nets, the largest with {max(fanouts.values(), default=0)} pins")
     failed = False
     for clock in CLOCKS:
