@@ -1,6 +1,6 @@
 # inputs, from the flow's build folder
 CHECK_DIR := $(BUILD)/checks
-CHECK_DEF ?= $(BUILD)/4_place.def
+CHECK_DEF ?= $(BUILD)/6_route.def
 CLOCK_DEF ?= $(BUILD)/5_cts.def
 CLOCK_SPEF ?=
 SCAN_DEF ?= $(CHECK_DEF)
