@@ -110,6 +110,15 @@ below the table give the paths, causes and fixes.
      - 0 over real capacity; 5,552 edges over the adjusted capacity
      - 0 router violations; 0 DRC markers beyond the stock rules
      - 20,431
+   * - fifth whole sign-off, clean clone
+     - b9694d2
+     - GDS, hand-off views, whole sign-off with the record compared: SIGNOFF PASS
+     - +20.3
+     - 0
+     - +11.4
+     - 0 over real capacity; 5,552 edges over the adjusted capacity
+     - 0 router violations; 0 DRC markers beyond the stock rules
+     - 20,431
 
 Records
 -------
@@ -119,4 +128,4 @@ Records
 * `First route and sign-off <first_route.rst>`_
 * `Timing with the bus on the reserved M7 tracks <m7_coupling.rst>`_
 * `Second and third whole sign-off runs <second_signoff.rst>`_
-* `Fourth whole sign-off run <fourth_signoff.rst>`_
+* `Fourth and fifth whole sign-off runs <fourth_signoff.rst>`_

@@ -1,5 +1,5 @@
-Fourth whole sign-off run
-=========================
+Fourth and fifth whole sign-off runs
+====================================
 
 The third run passed sign-off, but the tile missed setup by up to 22.2 ps at
 19 endpoints once the chip's bus switched on the reserved M7 tracks. Two
@@ -98,8 +98,39 @@ The SLVT share rose by 1.5 points, because setup repair on the switching
 bus now reaches every endpoint. Mutants 102 and 104 survive as before, and
 105 was proved equivalent in this run.
 
-Not checked
------------
+Fifth run, commit b9694d2
+-------------------------
+
+After the fourth run, ``make signoff`` gained the bus check, the hand-off
+view check and the clock check on the final SPEF, and the checks' default
+DEF became the routed one. The layout scripts did not change. A clean clone
+of commit b9694d2 ran ``make signoff THREADS=8 SIGNOFF_OPTIONS="-j 4"``
+without ``--record``, so the record check compared the run with
+``runs/signoff.csv`` of the fourth run. The flow rebuilt the same layout, the
+command took 62 minutes and the make exited 0.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 3712 s
+   PASS  record       15 of 15 items passed, 0 s
+   figures: bench_pair_rate_pct=97.8 synth_cells=1.0728e+05 die_area_um2=65980 core_area_um2=33929 cell_area_um2=20431 wire_length_um=1.3331e+06 power_mw=206.29 period_ns=0.833 setup_slack_ns=0.020292 hold_slack_ns=0.011367 timed_endpoints=1.2052e+05 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS attn_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equals the fourth run's. The own checks after the command all
+passed, the new ones among them:
+
+.. code-block:: text
+
+   clock: clk registers: 28534 pins, insertion delay min 289.4 mean 303.8 max 329.0 ps, skew 39.6 ps
+   clock: clk macros: 17 pins, insertion delay min 175.1 mean 209.9 max 221.7 ps, skew 46.6 ps
+   coupling: switching: setup at slow: worst slack +5.4 ps, 0 endpoints below zero: PASS
+   views: clock_to_output/corners: 0 of 399 outputs no faster at FF than at SS, largest FF to SS ratio 0.57: PASS
+
+Mutants 30 of 30 and 18 of 20 in control logic, as before, with 102 and 104
+surviving and 105 set aside undecided in this run. ``make check-faults`` on
+the build of the fourth run, with the scripts of commit b9694d2, saw every
+one of the project's checks fail on each of its damaged inputs.
+
 
 * The DRC deck ran on 141 of the die's 703 windows.
 * The static drop is fed over every M9 pin shape, as in the earlier runs.
