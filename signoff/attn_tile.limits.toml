@@ -111,3 +111,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_pair_rate_pct"
 min = 96.0
+
+# outline fixed at RTL freeze: 363.264 x 181.632 um, the 2:1 rectangle at 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 65980.4
