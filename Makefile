@@ -128,8 +128,11 @@ $(eval $(call stage,route,6,$(BUILD)/5_cts.odb,$(ROUTE_INPUTS)))
 $(eval $(call stage,final,7,$(BUILD)/6_route.odb,$(FINAL_INPUTS)))
 
 # hand-off views: GDS and DEF from the final stage, then Liberty for each
-# corner from a session of its own, the abstract LEF, netlist, SPEF and SDC
+# corner from a session of its own, the abstract LEF, netlist, SPEF and the
+# SDC of each mode
 HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_VIEWS := 7_final.gds 7_final.def $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib $(DESIGN).v \
+    $(DESIGN).spef $(DESIGN).sdc $(DESIGN)_shift.sdc $(DESIGN)_views.sdc
 
 handoff: $(BUILD)/7_final.odb coupling
 	@mkdir -p $(HANDOFF_DIR) $(LOGS)
@@ -138,6 +141,7 @@ handoff: $(BUILD)/7_final.odb coupling
 	        HANDOFF_BUS_SPEF=$(COUPLING_DIR)/switching.spef \
 	        $(PNR) -log $(LOGS)/handoff_$$corner.log flow/handoff.tcl || exit 1; \
 	done
+	$(PNR_ENV) IN_DB=$< HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) -log $(LOGS)/handoff_shift.log flow/handoff_shift.tcl
 	cp $(BUILD)/7_final.gds $(BUILD)/7_final.def $(HANDOFF_DIR)/
 
 # sign-off
