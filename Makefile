@@ -221,3 +221,4 @@ synth: $(NETLIST)
 include tools/checks.mk
 include mk/checks.mk
 include mk/coupling.mk
+include mk/release.mk
