@@ -1,66 +1,466 @@
-Integration notes
-=================
+Llanidloes-ATTN integration
+===========================
 
-These notes are for the chip level, which places 64 copies of ``attn_tile``.
-The ports, registers and transfer rules are in the interface specification
-(*Llanidloes-ATTN interface*). Figures marked as estimates rest on the SRAMs'
-typical-only Liberty views.
+``attn_tile`` is one flat ASAP7 macro of 363.264 x 181.632 um, and the chip
+places 64 copies of it. Each copy runs on the core clock ``clk`` at 1.2 GHz,
+takes the KV fill, descriptors and fetch answers at the north edge, queries and
+the AXI4-Lite control port at the west edge, and returns partials at the east
+edge. The ports, registers and transfer rules are given in the interface
+specification (*Llanidloes-ATTN interface*), and the clocks, resets and scan
+chains in the specification (*Llanidloes-ATTN attention tile*). This document
+gives what the chip needs to place, connect, time and test the macro.
 
-Clocks
-------
-
-``clk`` enters at the centre of the south edge. ``clk_ctl`` is made inside the
-tile by gating ``clk`` every other cycle, so the chip supplies no second clock.
-The chip's clock controller drives ``ctl_phase`` to every tile from one
-register, so that all control edges line up with the AXI fabric, which runs on
-the same divided clock. The AXI port's budgets count from ``clk_ctl``, and a
-top-level timing run must create ``clk_ctl`` on the same gate output, with the
-edges 1, 2 and 5 of ``clk``.
-
-Resets
-------
-
-``rst_n`` and ``ctl_rst_n`` are synchronous and are each registered once at
-the tile's edge. The stream partners of ``q_``, ``kv_``, ``desc_``, ``fetch_``
-and ``part_`` must be reset with ``rst_n``, and the AXI interconnect with
-``ctl_rst_n``. The minimum lengths are 4 ``clk`` cycles and 3 ``clk_ctl``
-cycles.
-
-Scan
-----
-
-There are 32 chains from ``scan_in[i]`` to ``scan_out[i]``. The scan flops have
-only an inverted output, so a chain may invert the pattern. ``scan_en`` must
-be held at 0 in functional mode. In shift mode the control clock gate passes
-every ``clk`` edge, and both domains shift at 100 MHz.
-
-Routing and power
------------------
-
-The tile uses M1 to M7 for signals. Every third M7 track over the tile is
-left free for the chip's KV distribution bus, and the tile's LEF shows those
-tracks free. No clock net of the tile runs on M7, and no signal runs on M7
-over the KV macros. The tile's last timing repair counts a bus wire on every
-reserved track, switching against the tile's nets, so that each coupling to
-it counts twice. With the bus quiet the tile meets setup at SS with 11.9 ps
-to spare, and with every bus wire switching against its neighbours with
-5.4 ps (``make coupling`` on the layout of commit 8ceae77). The SS Liberty
-view is written with the switching bus, the FF view without it.
-
-The supply pins ``VDD`` and ``VSS`` are M9 straps, 0.8 um wide, one of each
-net every 2.688 um across the whole die. Of the 2.5% of static drop per rail,
-the tile takes 1.0% from its M9 pins to its cells and SRAMs, so the chip's
-bumps and grid must deliver each rail to the tile's straps within 1.5%.
+Figures come from the layout and the sign-off run of commit b9694d2 (the fifth
+whole sign-off run) unless a table names another source. The port slacks are
+the output of ``make interfaces`` on that layout.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, the abstract LEF, the routed netlist, the SDC
-of each mode, SPEF and Liberty timing views for the SS and FF corners, each
-view from a session with one corner loaded.
-The views are written from the functional constraints without the inputs'
-driving cell, which the timing model would otherwise count into every arc
-from an input. ``make check-views`` holds the LEF's and both Liberty views'
-pins to the netlist's ports, each view to its corner's voltage (0.63 V and
-0.77 V), and every output's clock-to-output time to be shorter at FF than at
-SS, which a fast view written with the slow corner loaded would break.
+``make handoff`` writes the views into ``build/attn_tile/handoff/``. ``make
+manifest`` then writes ``manifest.rst`` in the same folder, which lists every
+view and the sign-off record (``runs/signoff.csv`` and the run's
+``report.json``) with its size in bytes and its SHA-256. That list is the
+reference for what a release delivers, and it is not written if a view is
+missing, empty or not on the list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - wiring and corner
+   * - ``7_final.gds``
+     - layout, the kit's cell layouts merged in
+     - 
+   * - ``7_final.def``
+     - placed and routed design, fill included
+     - 
+   * - ``attn_tile.lef``
+     - abstract with signal pins, supply pins and obstructions
+     - 
+   * - ``attn_tile_ss.lib``
+     - timing model, library ``attn_tile_ss``
+     - SS, 0.63 V, the tile's wires with the chip's bus switching on the
+       reserved M7 tracks
+   * - ``attn_tile_ff.lib``
+     - timing model, library ``attn_tile_ff``
+     - FF, 0.77 V, the tile's wires alone
+   * - ``attn_tile.v``
+     - routed netlist, tap and fill instances included
+     - 
+   * - ``attn_tile.spef``
+     - parasitics of the routed design
+     - the tile's wires alone
+   * - ``attn_tile.sdc``
+     - functional constraints as resolved by the timer on the layout
+     - 
+   * - ``attn_tile_shift.sdc``
+     - shift constraints as resolved by the timer on the layout
+     - 
+   * - ``attn_tile_views.sdc``
+     - functional constraints that the timing models were written from
+     - 
+
+Each timing model is written from a session that holds its own corner's
+libraries alone. Both are written from the functional constraints without the
+inputs' driving cell, which the model would otherwise count into every arc
+from an input. The SS model takes the latest arrivals, so it is written on
+wires extracted beside a bus wire on every reserved M7 track, with each
+coupling to the bus folded into ground at twice its value, as for a bus that
+switches against the tile's net. The FF model takes the earliest arrivals, on
+the tile's wires alone. ``attn_tile.spef`` holds the tile's wires alone, so a
+chip-level extraction adds the bus itself.
+
+Every arc of both models is related to ``clk``, the arcs of the AXI port and
+of ``ctl_rst_n`` included, because ``clk_ctl`` is made inside the tile. A chip
+run on the timing models therefore times an AXI transfer to the next ``clk``
+edge, which is stricter than the tile's own budget within the 1.666 ns period
+of ``clk_ctl``. A run on the netlist and SPEF times it against ``clk_ctl``, as
+the tile does.
+
+``make check-views`` holds the pins of the LEF and of both timing models to the
+ports of the netlist, each model to its corner's voltage (0.63 V and 0.77 V),
+and the clock-to-output time of every output to be shorter at FF than at SS,
+which a fast model written with the slow corner loaded would break. In the
+fifth run all 1,338 signal pins and all 399 outputs passed, the largest FF to
+SS ratio being 0.57.
+
+Port interfaces
+---------------
+
+Every port budget counts from the mean clock arrival at the tile's registers,
+and its minimum is 0. At an input, the budget is the latest time after that
+arrival at which the chip's data reaches the port. At an output, it is the
+time that the chip's own path takes after the port. The mean arrival of
+``clk`` at the registers is 275.2 ps after the ``clk`` pin at SS and 158.4 ps
+at FF, and that of ``clk_ctl`` 271.3 ps and 156.2 ps (sign-off clock arrival
+figures). The budgets are those of the functional constraints.
+
+Each slack is the worst over the paths from the interface's inputs and to its
+outputs, in functional mode with ``scan_en`` low. Setup is at SS and hold at
+FF. The first setup column times the tile's wires alone, and the second the
+same layout with the chip's bus switching on the reserved tracks (``make
+interfaces INTERFACES_SPEF=build/attn_tile/coupling/switching.spef``). A pair
+of figures is given as inputs, outputs.
+
+.. list-table:: Slack at the ports, functional mode
+   :header-rows: 1
+
+   * - interface
+     - edge, pin layer
+     - clock
+     - budget (ps)
+     - setup at SS (ps)
+     - setup at SS, bus switching (ps)
+     - hold at FF (ps)
+   * - ``q_``
+     - west, M6
+     - ``clk``
+     - 375
+     - +16.5, +46.0
+     - +5.4, +20.7
+     - +20.8, +96.7
+   * - ``kv_``
+     - north, M5
+     - ``clk``
+     - 415
+     - +22.1, +54.2
+     - +18.3, +50.3
+     - +22.6, +88.1
+   * - ``desc_``
+     - north, M5
+     - ``clk``
+     - 415
+     - +46.7, +55.4
+     - +41.8, +52.4
+     - +18.6, +80.4
+   * - ``fetch_``
+     - north, M5
+     - ``clk``
+     - 415
+     - +52.3, +46.5
+     - +48.1, +39.1
+     - +58.8, +55.4
+   * - ``part_``
+     - east, M4 and M6
+     - ``clk``
+     - 330
+     - +37.4, +104.8
+     - +18.8, +62.0
+     - +43.8, +46.6
+   * - ``s_axi_``
+     - west, M4
+     - ``clk_ctl``
+     - 665
+     - +424.1, +498.2
+     - +424.0, +501.2
+     - +12.2, +58.8
+   * - ``rst_n``
+     - south, M5
+     - ``clk``
+     - 415
+     - +138.6
+     - +138.1
+     - +30.6
+   * - ``ctl_rst_n``
+     - south, M5
+     - ``clk_ctl``
+     - 665
+     - +763.2
+     - +764.9
+     - +20.6
+   * - ``ctl_phase``
+     - south, M5
+     - ``clk``
+     - 415
+     - +130.4
+     - +129.7
+     - +39.3
+   * - ``scan_in``, ``scan_out``
+     - south, M5
+     - ``clk``
+     - 415
+     - +124.3, +121.3
+     - +124.0, +112.1
+     - +25.2, +43.0
+   * - paths launched by ``clk_ctl``
+     - 
+     - ``clk_ctl``
+     - 
+     - +63.0
+     - +34.7
+     - +12.2
+   * - paths captured by ``clk_ctl``
+     - 
+     - ``clk_ctl``
+     - 
+     - +153.6
+     - +154.6
+     - +12.2
+
+The ``clk_ctl`` rows include the AXI port and the crossings with ``clk``. The
+worst path launched by ``clk_ctl`` ends at ``q_ready``, and the worst hold
+path of both rows runs from the AXI port into ``u_regs.margin[23]``, which is
+the least hold slack at any port. The worst input
+path of ``q_`` ends at ``u_q_buffer.macro_write_data[225]``, which is also the
+worst setup path of the whole tile with the bus switching.
+``build/attn_tile/reports/interfaces.csv`` gives the endpoint of every row.
+
+``scan_en`` is held at 0 by the functional constraints and at 1 by the shift
+constraints, so no path from it is timed in either mode, and the timing
+models have no arc at it. The chip must treat it as a static mode signal.
+
+The figures above are the router's timer on the flow's own extraction. The
+sign-off command extracts the layout again and chooses its own reference
+register for the port budgets, and on the port paths that its report names it
+finds more slack, by 3.8 ps at the input and by 17 to 26 ps at the outputs.
+The figures of this document are therefore the lower ones.
+
+.. list-table:: Port paths in both reports, fifth run
+   :header-rows: 1
+
+   * - path
+     - check
+     - ``make interfaces``
+     - sign-off
+   * - ``q_valid`` to ``u_q_buffer.macro_write_data[225]``
+     - setup at SS
+     - +16.5 ps
+     - +20.3 ps
+   * - ``u_q_buffer.row[0]`` to ``q_ready``
+     - setup at SS
+     - +46.0 ps
+     - +71.9 ps
+   * - ``u_partial.magnitude[0][24]`` to ``scan_out[15]``
+     - hold at FF
+     - +43.0 ps
+     - +60.2 ps
+
+No worst port path of either mode passes through an SRAM, so none of these
+figures rests on the SRAMs' typical-only views.
+
+Clocks
+------
+
+``clk`` enters on M5 at the centre of the south edge. ``clk_ctl`` is ``clk``
+passed by the tile's control clock gate every other cycle, so the chip supplies
+no second clock. The chip's clock controller drives ``ctl_phase`` to every tile
+from one register, so that all control edges line up with the AXI fabric,
+which runs on the same divided clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - uncertainty, setup and hold
+     - registers
+     - insertion at the registers, SS
+   * - ``clk``
+     - 833 ps
+     - 25 ps, 8 ps
+     - 28,534
+     - 289.4 to 329.0 ps, mean 303.8 ps
+   * - ``clk_ctl``
+     - 1,666 ps, edges 1, 2 and 5 of ``clk``
+     - 25 ps, 8 ps
+     - 126
+     - 291.1 to 305.5 ps, mean 298.0 ps
+   * - ``clk`` in shift mode
+     - 10,000 ps
+     - 25 ps, 8 ps
+     - all
+     - as in functional mode
+
+The insertion delays are late arrivals on the final SPEF (``make check-clock``
+in the fifth run). The clock pins of the 17 SRAMs are reached about 94 ps
+earlier than the registers on purpose, for the SRAMs' hold time. Cell and wire
+delays carry 5% of on-chip variation, and the SRAMs' cells 10%.
+
+A chip-level timing run on the netlist must create ``clk_ctl`` as the tile's
+functional constraints do:
+
+.. code-block:: tcl
+
+   create_generated_clock -name clk_ctl -source [get_ports clk] -master_clock clk \
+       -edges {1 2 5} [get_pins [get_full_name $ctl_gate]/GCLK]
+
+``$ctl_gate`` is the one ICGx1_ASAP7_75t_R instance under ``u_ctl_gate``,
+which is ``u_ctl_gate.u_cell`` in the routed netlist. ``attn_tile.sdc`` names
+its output ``u_ctl_gate.u_cell/GCLK``. At the chip, the source and the pin take
+the path of the tile's instance. The crossings between ``clk`` and ``clk_ctl``
+are timed at one core period with no exception.
+
+Resets
+------
+
+Both resets are synchronous and active low. Each is registered once at entry in
+its own domain, and every ready and valid output of that domain is low while
+the registered copy is active. A port may accept a transfer from the first
+cycle after the registered reset ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - minimum length
+     - clears
+     - partners reset with it
+   * - ``rst_n``
+     - ``clk``
+     - 4 ``clk`` cycles
+     - the core domain, ``STATUS.nan`` and the performance counters
+     - the stream partners on ``q_``, ``kv_``, ``desc_``, ``fetch_`` and
+       ``part_``
+   * - ``ctl_rst_n``
+     - ``clk_ctl``
+     - 3 ``clk_ctl`` cycles (6 ``clk`` cycles)
+     - the control registers and the AXI slave
+     - the AXI interconnect
+
+The two resets are independent, and each can be applied alone or together with
+the other. Neither stops or speeds up a clock. The ``ctl_phase`` register and
+its guard are in neither reset and settle within two ``clk`` cycles of
+``ctl_phase``. The length of ``ctl_rst_n`` counts ``clk_ctl`` edges, which
+exist only while ``ctl_phase`` toggles, so ``clk`` and ``ctl_phase`` must run
+before and throughout a control reset.
+
+Scan
+----
+
+Every flip-flop is an SDFH scan flop, which has an inverted output only. There
+are 32 chains from ``scan_in[i]`` to ``scan_out[i]``, stitched by location
+after the clock tree so that the neighbours in a chain share a clock leaf. A
+chain inverts when its flops and the inverters on its way are odd in number.
+
+.. list-table:: Scan chains of the final layout, fifth run
+   :header-rows: 1
+
+   * - chains
+     - flops
+     - polarity
+   * - 0, 2, 5, 8, 10, 13, 16, 18, 21, 24, 26, 29
+     - 895 each
+     - inverting
+   * - the other 20
+     - 896 each
+     - true
+
+The chain table is ``build/attn_tile/scan_chains.csv``, and ``make
+check-scan`` writes the length and polarity of each chain. Both change with the
+layout, so the chip's test program takes them from the release build. ``make
+check-scan`` shifted 8,192 bits through all 32 chains of the final DEF in the
+fifth run.
+
+In shift mode ``scan_en`` is 1, which also opens every clock gate through its
+test enable, so the control gate passes every ``clk`` edge and both domains
+shift together.
+
+.. list-table:: Shift-mode constraints
+   :header-rows: 1
+
+   * - item
+     - value
+   * - clock
+     - ``clk`` at 10 ns (100 MHz), ``clk_ctl`` not created
+   * - ``scan_en``
+     - held at 1
+   * - port budgets
+     - 4,000 ps on every port, minimum 0, from the mean arrival of ``clk``
+   * - uncertainty and variation
+     - as in functional mode
+   * - slack at ``scan_in``, ``scan_out``
+     - setup at SS +5,706.3 and +5,703.3 ps, hold at FF +25.2 and +43.0 ps
+       (``make interfaces``)
+
+Neither mode times a change of ``scan_en`` or the capture cycle of a scan test.
+
+Pins, routing and the reserved tracks
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layers
+     - ports
+   * - north
+     - M5
+     - ``kv_``, ``desc_``, ``fetch_``; the half A bytes of ``kv_data`` over the
+       west half, the half B bytes over the east half
+   * - west
+     - M6 for ``q_``, M4 for ``s_axi_``
+     - ``q_``, ``s_axi_``
+   * - east
+     - M4 and M6
+     - ``part_``
+   * - south
+     - M5
+     - ``clk`` at the centre, ``rst_n``, ``ctl_rst_n``, ``ctl_phase``, scan
+
+Every port but ``clk`` and the tied ones reaches the tile's logic through
+buffers only. The tile
+routes its signals on M2 to M7 and its clock nets on M4 to M6, so that no clock
+wire runs beside the chip's bus.
+
+M7 has a pitch of 64 nm. In every 192 nm from the die's west edge the tile
+keeps the tracks at 16 nm and 80 nm, and the third track, at 144 nm plus a
+multiple of 192 nm, is reserved for the chip's KV distribution bus. The die has
+1,892 reserved tracks. No wire, pin or via pad of the tile comes nearer to them
+than the spacing rule, and over the KV macros M7 is closed to the tile's
+signals as well.
+
+The tool that writes the abstract closes M7 over the whole die, so the
+hand-off replaces the M7 obstructions of ``attn_tile.lef`` with 1,892 strips,
+each 96 nm wide over the two kept tracks of a group and the full height of the
+die. A 32 nm wire on a reserved track then lies 32 nm from the strips on both
+sides, which is the M7 spacing. The reserved tracks are the only M7 tracks that
+the abstract leaves free.
+
+The tile's last timing repair counts a bus wire on every reserved track,
+switching against the tile's nets. With the bus quiet the tile meets setup at
+SS with 11.9 ps to spare, and with every bus wire switching against its
+neighbours with 5.4 ps (``make check-coupling`` in the fifth run). These
+figures are the project's own timing, which the sign-off command does not
+repeat.
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are M9 straps, 0.8 um wide, one of each net
+every 2.688 um across the whole die, from y = 1.071 um to 180.369 um. Of the
+2.5% of static drop per rail, the tile takes 1.0% from its M9 pins to its cells
+and SRAMs, and sign-off holds it to that. The chip's bumps and grid must
+therefore deliver each rail to the tile's straps within 1.5%. In the fifth run
+the tile's own drop was 0.35% on VDD and 0.46% on VSS, fed over all of its M9
+pin shapes.
+
+The tile takes 206.3 mW at TT on the sustained workload of the bench, of which
+127.0 mW are the SRAMs (sign-off power).
+
+Estimates
+---------
+
+The SRAMs have typical Liberty views only, which serve both corners with twice
+the variation of the cells. These figures rest on them and are estimates:
+
+* setup and hold of every path that starts or ends at an SRAM pin, inside the
+  tile
+* the insertion delay at the SRAMs' clock pins
+* the SRAMs' power, and with it the static drop
+
+The port slacks and the timing models' arcs do not rest on them, since no worst
+port path passes through an SRAM.
+
+What the views leave out
+------------------------
+
+* The SRAM cells of the GDS are empty, because the kit has no layout for them.
+  Sign-off took them as their LEF pins.
+* The sign-off design rule deck ran on 141 of the die's 703 windows.
+* The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
+  cells' pins and extracted no device.
+* Timing with the chip's bus is the project's own run, not part of sign-off.
+* A change of ``scan_en`` and the scan capture cycle are not timed.
