@@ -8,8 +8,8 @@ read_db $::env(IN_DB)
 source $platform/setRC.tcl
 
 set case $::env(COUPLING_CASE)
-if {$case ni {tile quiet switching}} {
-    error "COUPLING_CASE must be tile, quiet or switching, not '$case'"
+if {$case ni {tile quiet switching speedup speedup_shift}} {
+    error "COUPLING_CASE must be tile, quiet, switching, speedup or speedup_shift, not '$case'"
 }
 set folder $::env(COUPLING_DIR)
 file mkdir $folder
@@ -60,17 +60,22 @@ proc spef_totals {file nets} {
 
 # One bus net per reserved track. The reserved-track obstructions stay, since
 # extraction gives the same parasitics with and without them.
-if {$case ne "tile"} {
+if {$case in {quiet switching}} {
     set bus [add_bus_wires $block $bus_prefix]
     puts "coupling: [llength $bus] bus wires on M7"
 }
 
 # extraction
 set spef [file join $folder $case.spef]
-if {$case ne "switching"} {
+if {$case in {tile quiet}} {
     extract_parasitics -ext_model_file $rules
     write_spef $spef
-} else {
+} elseif {$case eq "speedup"} {
+    # A bus wire that switches with a net in the same direction takes its
+    # coupling away, which speeds up that net. The listed extraction of the
+    # switching case is folded again with every coupling to the bus at zero.
+    set coupled [fold_bus_couplings [file join $folder bus_listed.spef] $spef $bus_prefix 0.0]
+} elseif {$case eq "switching"} {
     add_bus_terminals $block $bus_prefix
     extract_parasitics -ext_model_file $rules
     set listed [file join $folder bus_listed.spef]
@@ -108,16 +113,30 @@ if {$case ne "switching"} {
 }
 
 # timing on the extracted wires, as in the final stage
-read_spef $spef
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-report_corner_slack $case
-set_case_analysis 0 [get_ports scan_en]
-report_corner_slack "$case, scan_en low"
+if {$case in {speedup speedup_shift}} {
+    # Early arrivals see every bus wire switching with the net and late ones
+    # against it, so a hold check takes the data and its launch clock fast
+    # and the capture clock slow, and a setup check the reverse.
+    read_spef -min [file join $folder speedup.spef]
+    read_spef -max [file join $folder switching.spef]
+} else {
+    read_spef $spef
+}
+if {$case eq "speedup_shift"} {
+    read_sdc $::env(SHIFT_SDC)
+    set mode "$case, scan_en high"
+} else {
+    read_sdc $::env(SDC)
+    report_corner_slack $case
+    set_case_analysis 0 [get_ports scan_en]
+    set mode "$case, scan_en low"
+}
+report_corner_slack $mode
 foreach {scene side label} {slow max setup fast min hold} {
     set failing [find_timing_paths -path_delay $side -scenes $scene -slack_max 0 \
         -group_path_count 100000 -endpoint_path_count 1]
-    puts "$case, scan_en low: $scene $label [llength $failing] endpoints with negative slack"
+    puts "$mode: $scene $label [llength $failing] endpoints with negative slack"
 }
 
 set paths [file join $folder ${case}_paths.rpt]
@@ -148,8 +167,12 @@ foreach {scene side from} [list slow max {} slow max $registers fast min {}] {
 set channel [open [file join $folder ${case}_path_nets.txt] w]
 puts $channel [join $path_nets \n]
 close $channel
-unset_case_analysis [get_ports scan_en]
-report_clock_tree $case
+# The shift constraints have no clk_ctl, and the tree was reported in
+# functional mode.
+if {$case ne "speedup_shift"} {
+    unset_case_analysis [get_ports scan_en]
+    report_clock_tree $case
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # capacitance of every worst-path net in the three cases

@@ -19,22 +19,27 @@ endef
 $(eval $(call coupling_case,tile,))
 $(eval $(call coupling_case,quiet,))
 $(eval $(call coupling_case,switching,tile quiet))
+$(eval $(call coupling_case,speedup,switching))
+$(eval $(call coupling_case,speedup_shift,speedup))
 
-coupling: $(COUPLING_DIR)/switching.done
-	@grep -h '^[a-z]*\(, scan_en low\)\?: \(slow\|fast\) ' $(addprefix $(COUPLING_DIR)/,tile.log quiet.log switching.log)
+COUPLING_CASES := tile quiet switching speedup speedup_shift
+COUPLING_LOGS := $(foreach case,$(COUPLING_CASES),$(COUPLING_DIR)/$(case).log)
+
+coupling: $(COUPLING_DIR)/speedup_shift.done
+	@grep -h '^[a-z_]*\(, scan_en \(low\|high\)\)\?: \(slow\|fast\) ' $(COUPLING_LOGS)
 
 # setup and hold of each case against zero
-check-coupling: $(COUPLING_DIR)/switching.done
+check-coupling: $(COUPLING_DIR)/speedup_shift.done
 	@mkdir -p $(CHECK_DIR)
 	python3 scripts/check_coupling.py $(COUPLING_DIR) 2>&1 | tee $(CHECK_DIR)/coupling.log
 
-# Damaged copies of one case's log, beside the other two.
-check-coupling-faults: $(COUPLING_DIR)/switching.done
+# Damaged copies of one case's log, beside the others.
+check-coupling-faults: $(COUPLING_DIR)/speedup_shift.done
 	@mkdir -p $(CHECK_DIR)/faults
 	@for fault in tests/cases/checks/coupling/*.sed; do \
 	    name=$(CHECK_DIR)/faults/coupling_$$(basename $$fault .sed); \
 	    case=$$(sed -n 's/^# input: //p' $$fault); \
-	    rm -rf $$name; mkdir -p $$name; cp $(addprefix $(COUPLING_DIR)/,tile.log quiet.log switching.log) $$name/; \
+	    rm -rf $$name; mkdir -p $$name; cp $(COUPLING_LOGS) $$name/; \
 	    sed -f $$fault $(COUPLING_DIR)/$$case.log > $$name/$$case.log; \
 	    if cmp -s $(COUPLING_DIR)/$$case.log $$name/$$case.log; then echo "$$fault changes nothing"; exit 1; fi; \
 	    expect=$$(sed -n 's/^# expect: //p' $$fault); \

@@ -4,21 +4,22 @@ import re
 import sys
 from pathlib import Path
 
-CASES = ("tile", "quiet", "switching")
+CASES = (("tile", "low"), ("quiet", "low"), ("switching", "low"), ("speedup", "low"),
+         ("speedup_shift", "high"))
 CHECKS = (("slow", "setup"), ("fast", "hold"))
 
 
-def read_case(path, case):
+def read_case(path, case, scan_en):
     if not path.is_file():
         return None, [f"no log {path}"]
     worst = {}
     failing = {}
     pattern_worst = re.compile(
-        rf"^{case}, scan_en low: (slow|fast) (setup|hold) worst slack (-?[0-9.]+) ps, total negative (-?[0-9.]+) ps$")
+        rf"^{case}, scan_en {scan_en}: (slow|fast) (setup|hold) worst slack (-?[0-9.]+) ps, total negative (-?[0-9.]+) ps$")
     pattern_count = re.compile(
-        rf"^{case}, scan_en low: (slow|fast) (setup|hold) ([0-9]+) endpoints with negative slack$")
+        rf"^{case}, scan_en {scan_en}: (slow|fast) (setup|hold) ([0-9]+) endpoints with negative slack$")
     for line in path.read_text(errors="replace").splitlines():
-        if line.startswith(f"{case}, scan_en low:"):
+        if line.startswith(f"{case}, scan_en {scan_en}:"):
             if match := pattern_worst.match(line):
                 worst[match.group(1, 2)] = float(match.group(3))
             elif match := pattern_count.match(line):
@@ -40,8 +41,8 @@ def main():
     args = parser.parse_args()
 
     passed = True
-    for case in CASES:
-        result, problems = read_case(args.folder / f"{case}.log", case)
+    for case, scan_en in CASES:
+        result, problems = read_case(args.folder / f"{case}.log", case, scan_en)
         for problem in problems:
             print(f"coupling: {case}: FAIL: {problem}")
             passed = False
