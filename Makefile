@@ -150,12 +150,17 @@ SIGNOFF_OPTIONS ?=
 EARLY_DB ?= $(BUILD)/4_place.def
 
 # The project's own checks run after the command whatever its verdict, and
-# the target fails if either fails.
+# the target fails if either fails. The interface timing report and the
+# manifest of the views, with the run's report, come last.
 signoff: final handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) checks CHECK_DEF=$(BUILD)/7_final.def CLOCK_DEF=$(BUILD)/7_final.def CLOCK_SPEF=$(BUILD)/7_final.spef \
 	    || status=1; \
+	$(MAKE) interfaces || status=1; \
+	$(MAKE) interfaces INTERFACES_SPEF=$(COUPLING_DIR)/switching.spef \
+	    INTERFACES_CSV=$(BUILD)/reports/interfaces_bus.csv || status=1; \
+	$(MAKE) -o handoff manifest || status=1; \
 	exit $$status
 
 early: $(EARLY_DB)
