@@ -422,9 +422,11 @@ the abstract leaves free.
 The tile's last timing repair counts a bus wire on every reserved track,
 switching against the tile's nets. With the bus quiet the tile meets setup at
 SS with 11.9 ps to spare, and with every bus wire switching against its
-neighbours with 5.4 ps (``make check-coupling`` in the fifth run). These
-figures are the project's own timing, which the sign-off command does not
-repeat.
+neighbours with 5.4 ps (``make check-coupling`` in the fifth run). With the
+bus switching with every net on early paths and against it on late ones, hold
+at FF is met with 11.7 ps in both modes and setup at SS with 5.3 ps (``make
+check-coupling`` on the layout of commit ef4b296). These figures are the
+project's own timing, which the sign-off command does not repeat.
 
 Power
 -----

@@ -336,14 +336,61 @@ bus is ``q_valid`` to ``u_q_buffer.macro_write_data[225]``, and no path from
    switching, scan_en low: fast hold worst slack 11.7 ps, total negative 0.0 ps
    switching, scan_en low: slow setup 0 endpoints with negative slack
 
+Fifth run: the bus switching with the tile's nets
+-------------------------------------------------
+
+A bus wire that switches in the same direction as a tile net takes its
+coupling away and speeds the net up, which can break hold. ``make coupling``
+now has two more cases on the final layout of commit ef4b296 (the same layout
+as b9694d2). Both read the listed extraction of the switching case again. The
+early arrivals get every coupling to the bus at zero, and the late arrivals at
+twice, so a hold check takes the data and its launch clock fast and the
+capture clock slow, and a setup check the reverse. ``speedup`` is timed in
+functional mode with ``scan_en`` low and ``speedup_shift`` with the shift
+constraints. ``make check-coupling`` holds both against zero, and a damaged
+shift log with a hold miss is seen to fail (``make check-coupling-faults``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - switching
+     - speedup
+     - speedup_shift
+   * - setup WNS at SS
+     - +5.4 ps
+     - +5.3 ps
+     - +5,415.1 ps
+   * - hold WNS at FF
+     - +11.7 ps
+     - +11.7 ps
+     - +11.7 ps
+   * - endpoints below zero (setup at SS, hold at FF)
+     - 0, 0
+     - 0, 0
+     - 0, 0
+
+.. code-block:: text
+
+   coupling: 1892 bus nets, 168675 couplings on 7477 nets folded into ground at 0.0 times
+   speedup, scan_en low: fast hold worst slack 11.7 ps, total negative 0.0 ps
+   speedup, scan_en low: fast hold 0 endpoints with negative slack
+   speedup_shift, scan_en high: fast hold worst slack 11.7 ps, total negative 0.0 ps
+   speedup_shift, scan_en high: fast hold 0 endpoints with negative slack
+
+The worst hold path in both modes is the scan path from
+``g_slice[15].u_qk.stage_rank[4][0]`` to ``g_slice[15].u_qk.stage_first[0]``
+on the net ``_027320_``, which does not couple to the bus, so hold needed no
+repair. The setup figure of the speedup case, +5.3 ps on the path from
+``q_valid``, is 0.1 ps under that of the switching case, because the capture
+clock now comes early on the 44 clock nets that couple to the bus.
+
 Not checked
 -----------
 
-* A bus that switches with a net lowers its coupling towards zero and makes
-  the data faster. That hold case was not run, because both bus runs count
-  the coupling at one or two times on clocks and data alike.
 * Crosstalk by timing windows was not analysed. Every coupling counts as
-  ground, times one or two.
+  ground, times zero, one or two, and every net is assumed to meet its worst
+  aggressor.
 * A wire on every reserved track for the full die height is assumed. The
   chip's bus may use fewer tracks or other widths.
 * The sign-off command extracts the tile alone, so its timing does not see
