@@ -217,3 +217,4 @@ synth: $(NETLIST)
 include tools/checks.mk
 include mk/checks.mk
 include mk/coupling.mk
+include mk/ir.mk

@@ -1,0 +1,3 @@
+# input: power
+# expect: power table .* has the header
+1d

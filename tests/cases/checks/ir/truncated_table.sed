@@ -1,0 +1,3 @@
+# input: power
+# expect: power table .* lacks 248805 instances of the layout
+300000,$d
