@@ -127,11 +127,8 @@ A stack is about 80 ohm. The adder trees of the lanes draw up to about 33 uA
 per um of rail, so each net has a 0.8 um M9 strap every 2.688 um, which keeps
 a stack under about 90 uA and 7 mV. A trial at twice that pitch gave 3.4% of
 drop. The M8 straps are 0.42 um wide, every 10.8 um, each over a rail of its
-own net. The layout tool's own static analysis at placement, with 4 mW for each
-SRAM, gives 2.19% on VDD and 2.40% on VSS against the 2.5% limit. These are
-estimates and not the sign-off figure. 459 stacks over the SRAMs could not be
-placed, so about 24 to 32 stripes of each SRAM reach the grid only through the
-macro's own pin.
+own net. 459 stacks over the SRAMs could not be placed, so about 24 to 32
+stripes of each SRAM reach the grid only through the macro's own pin.
 
 Where an M9 strap covers the end of an SRAM stripe, the tool puts the lower
 cuts of the stack at the stripe's end and the upper ones on the nearest kept
@@ -143,6 +140,26 @@ The drop of 2.5% per rail is shared with the chip. The tile takes 1.0%,
 measured with the rails fed over all of the tile's M9 pins, and sign-off holds
 it to that. The chip's bumps and grid, down to the tile's M9 straps, take the
 other 1.5%.
+
+Sign-off feeds each rail over all 134 of its M9 pin shapes at 0.7 V, with the
+power of the sustained workload at TT and 4 mW added to each SRAM's own power
+(206 mW). On the routed tile it gives a worst drop of 0.35% on VDD and 0.46%
+on VSS (the fifth whole sign-off run, commit b9694d2). The worst pins are
+those of the clock root buffers, at the middle of the die's width and 30 um
+above its south edge. The router's own analysis with the same inputs gives
+0.41% and 0.55% (``make ir`` on the layout of commit 725f95f). The difference
+lies in the solvers, since OpenROAD reproduces the sign-off figures from the
+same inputs (``make ir-openroad``). The median drop of the two differs by
+about 2%, and the router's excess is largest at the cells of highest current.
+
+A trial of the router's analysis at the first placement gave 2.19% and 2.40%.
+It was fed over the same pins, but took the libraries' power at SS with an
+activity of 0.1 on every net and the placement's wire estimate, and a supply
+of 0.63 V. The largest part of the factor of five comes from that power, which
+puts the worst pins on the reduction tree's buffers, and the rest from the
+placed database, the lower supply and the solver. A factor of about 1.2
+belongs to the first placement itself, whose database was not kept. Each step
+is given in the run record "Static drop: placed trial, router and sign-off".
 
 Scan
 ----

@@ -203,7 +203,7 @@ check-views-faults:
 checks: check-floorplan check-cells check-xprop check-scan check-clock check-contracts check-coupling check-views
 
 check-faults: check-floorplan-faults check-cells-faults check-xprop-faults check-scan-faults check-clock-faults check-equiv-faults \
-    check-contracts-faults check-coupling-faults check-views-faults
+    check-contracts-faults check-coupling-faults check-views-faults check-ir-faults
 
 .PHONY: checks check-faults check-floorplan check-floorplan-faults check-cells check-cells-faults check-xprop \
     check-xprop-faults check-scan check-scan-faults check-clock check-clock-faults check-equiv-faults \

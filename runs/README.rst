@@ -129,3 +129,4 @@ Records
 * `Timing with the bus on the reserved M7 tracks <m7_coupling.rst>`_
 * `Second and third whole sign-off runs <second_signoff.rst>`_
 * `Fourth and fifth whole sign-off runs <fourth_signoff.rst>`_
+* `Static drop: placed trial, router and sign-off <ir_drop.rst>`_
