@@ -227,3 +227,4 @@ include tools/checks.mk
 include mk/checks.mk
 include mk/coupling.mk
 include mk/release.mk
+include mk/ir.mk
