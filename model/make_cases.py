@@ -321,6 +321,7 @@ def build_formats():
                    [Descriptor(all_codes, LARGEST_D, 9)], ["far"])
 
     carry_row, carry_block, carry_descriptor = carry_ties(case)
+    lane_codes(case)
 
     result = case.run()
     q_codes = {int(c) for g in case.groups for row in g.rows for c in row}
@@ -343,6 +344,46 @@ def build_formats():
         model.fp32_add = plain_add
     assert model.partial_fp32(exact) != model.partial_fp32(changed)
     return case
+
+
+def lane_codes(case):
+    """A group in which every lane multiplies every K code, and every V code, in keys that count.
+
+    Row r holds +-2^-9 in lane r at ranks 0 and 2 and in lane r + 16 at ranks
+    1 and 3, and over the 128 keys these K dimensions hold each code once in
+    each lane. A score is then four products of at most 0.875, so p never
+    underflows and each product moves the row's partial. The V dimensions of
+    each lane hold each code twice. The other query values are zeros and NaN
+    codes of either sign.
+    """
+    rng = case.rng
+    k_codes = np.zeros((128, 128), dtype=np.uint8)
+    v_codes = np.zeros((128, 128), dtype=np.uint8)
+    rows = [[rng.choice([0x00, 0x80, 0x7F, 0xFF]) for _ in range(128)] for _ in range(16)]
+    for lane in range(32):
+        used = (0, 2) if lane < 16 else (1, 3)
+        unused = (1, 3) if lane < 16 else (0, 2)
+        for ranks in (used, unused):
+            codes = list(range(256))
+            rng.shuffle(codes)
+            for index, code in enumerate(codes):
+                k_codes[index // 2, 32 * ranks[index % 2] + lane] = code
+        codes = list(range(256)) * 2
+        rng.shuffle(codes)
+        for index, code in enumerate(codes):
+            v_codes[index // 4, 32 * (index % 4) + lane] = code
+        for rank in used:
+            rows[lane % 16][32 * rank + lane] = rng.choice([0x01, 0x81])
+
+    for lane in range(32):
+        dimensions = range(lane, 128, 32)
+        counted = [d for d in dimensions if any(model.decode(row[d]) for row in rows)]
+        assert len(counted) == 2 and {int(c) for d in counted for c in k_codes[:, d]} == set(range(256))
+        assert {int(c) for d in dimensions for c in v_codes[:, d]} == set(range(256))
+
+    block = case.add_block(k_codes, v_codes)
+    descriptor = Descriptor(block, 127, model.key_exponent(k_codes))
+    case.add_group(Group(case.new_number(16), 9, rows, 15, 0), [descriptor], ["diag"])
 
 
 def carry_ties(case):
