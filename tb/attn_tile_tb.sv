@@ -126,6 +126,7 @@ module attn_tile_tb;
   int           group_pairs [0:MAX_GROUPS-1];
   int           group_computed [0:MAX_GROUPS-1];
   int           group_rows_through [0:MAX_GROUPS-1];
+  int           computed_first_beat [0:MAX_DESCRIPTORS-1];
   int n_groups = 0;
   int n_q = 0;
   int n_desc = 0;
@@ -398,6 +399,53 @@ module attn_tile_tb;
   int fetch_seen = 0;
 
   always @(negedge clk) if (partner_reset) fetch_seen = 0;
+
+  // A computed block whose last fill beat comes after every earlier partial
+  // has been sent, and three or more cycles after the beat before it, meets
+  // idle lanes and an empty write staging. That beat is then written in the next cycle,
+  // and the block starts in the first key slot after the fill is seen done.
+  // Its first partial follows after a fixed time, up to the slot phase.
+  localparam int FILL_TO_PART_MIN = 545;
+  localparam int FILL_TO_PART_MAX = 548;
+
+  int kv_taken = 0;
+  int kv_taken_cycle = -1000;
+  int fill_end_cycle = -1;
+  int fill_end_block = -1;
+  int fill_timed = 0;
+  int fill_latency_low = 0;
+  int fill_latency_high = 0;
+
+  always @(negedge clk) begin
+    if (partner_reset) begin
+      kv_taken = 0;
+      kv_taken_cycle = -1000;
+      fill_end_cycle = -1;
+    end
+  end
+
+  always @(posedge strobe) begin
+    int latency;
+    if (fill_end_cycle >= 0 && part_valid === 1'b1) begin
+      latency = cycle - fill_end_cycle;
+      if (fill_timed == 0 || latency < fill_latency_low) fill_latency_low = latency;
+      if (fill_timed == 0 || latency > fill_latency_high) fill_latency_high = latency;
+      fill_timed++;
+      if (latency < FILL_TO_PART_MIN || latency > FILL_TO_PART_MAX)
+        fail($sformatf("part_: first partial of computed block %0d after %0d cycles from its last fill beat, which met idle lanes (%0d to %0d expected)",
+                       fill_end_block, latency, FILL_TO_PART_MIN, FILL_TO_PART_MAX));
+      fill_end_cycle = -1;
+    end
+    if (kv_valid === 1'b1 && kv_ready === 1'b1) begin
+      if (kv_taken % 512 == 511 && kv_taken / 512 < n_fetch_expected && cycle - kv_taken_cycle > 2
+          && part_valid !== 1'b1 && part_received == computed_first_beat[kv_taken / 512]) begin
+        fill_end_cycle = cycle;
+        fill_end_block = kv_taken / 512;
+      end
+      kv_taken++;
+      kv_taken_cycle = cycle;
+    end
+  end
 
   always @(posedge strobe) begin
     q_fire = q_valid === 1'b1 && q_ready === 1'b1;
@@ -977,6 +1025,7 @@ module attn_tile_tb;
       group = desc_group[d];
       if (group >= n_groups) break;
       block_empty = 1'b0;
+      computed_first_beat[n_fetch_expected] = part;
       for (int r = 0; r < group_rows[group] && errors == 0; r++) begin
         logic [256:0] header;
         if (part >= n_part) begin
@@ -1629,6 +1678,13 @@ module attn_tile_tb;
                      fetch_seen, n_fetch_expected));
     if (fetch_outstanding != 0)
       fail($sformatf("fetch_: %0d requests still outstanding at the end", fetch_outstanding));
+    if (fill_timed > 0)
+      $display("fill to partial: %0d blocks whose last fill beat met idle lanes, %0d to %0d cycles",
+               fill_timed, fill_latency_low, fill_latency_high);
+    else if (pause_last > 0)
+      fail("bench: no block had its last fill beat meet idle lanes, despite the pause before every last beat");
+    else
+      $display("fill to partial: no block whose last fill beat met idle lanes");
 
     read_reg(REG_STATUS, status, done);
     if (!done || status[2:0] !== {1'b1, 1'b0, nan_expected})
