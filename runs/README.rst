@@ -130,3 +130,4 @@ Records
 * `Second and third whole sign-off runs <second_signoff.rst>`_
 * `Fourth and fifth whole sign-off runs <fourth_signoff.rst>`_
 * `Static drop: placed trial, router and sign-off <ir_drop.rst>`_
+* `Other draws of the sampled checks <other_draws.rst>`_
