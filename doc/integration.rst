@@ -10,9 +10,9 @@ specification (*Llanidloes-ATTN interface*), and the clocks, resets and scan
 chains in the specification (*Llanidloes-ATTN attention tile*). This document
 gives what the chip needs to place, connect, time and test the macro.
 
-Figures come from the layout and the sign-off run of commit b9694d2 (the fifth
-whole sign-off run) unless a table names another source. The port slacks are
-the output of ``make interfaces`` on that layout.
+Figures come from the release run of commit 5475024 (``make signoff`` with
+the release bars, a clean clone, release 1.0) unless a table names another
+source. The port slacks are the output of ``make interfaces`` in that run.
 
 Hand-off views
 --------------
@@ -83,7 +83,7 @@ the tile does.
 ports of the netlist, each model to its corner's voltage (0.63 V and 0.77 V),
 and the clock-to-output time of every output to be shorter at FF than at SS,
 which a fast model written with the slow corner loaded would break. In the
-fifth run all 1,338 signal pins and all 399 outputs passed, the largest FF to
+release run all 1,338 signal pins and all 399 outputs passed, the largest FF to
 SS ratio being 0.57.
 
 Port interfaces
@@ -217,7 +217,7 @@ register for the port budgets, and on the port paths that its report names it
 finds more slack, by 3.8 ps at the input and by 17 to 26 ps at the outputs.
 The figures of this document are therefore the lower ones.
 
-.. list-table:: Port paths in both reports, fifth run
+.. list-table:: Port paths in both reports, release run
    :header-rows: 1
 
    * - path
@@ -274,7 +274,7 @@ which runs on the same divided clock.
      - as in functional mode
 
 The insertion delays are late arrivals on the final SPEF (``make check-clock``
-in the fifth run). The clock pins of the 17 SRAMs are reached about 94 ps
+in the release run). The clock pins of the 17 SRAMs are reached about 94 ps
 earlier than the registers on purpose, for the SRAMs' hold time. Cell and wire
 delays carry 5% of on-chip variation, and the SRAMs' cells 10%.
 
@@ -335,7 +335,7 @@ are 32 chains from ``scan_in[i]`` to ``scan_out[i]``, stitched by location
 after the clock tree so that the neighbours in a chain share a clock leaf. A
 chain inverts when its flops and the inverters on its way are odd in number.
 
-.. list-table:: Scan chains of the final layout, fifth run
+.. list-table:: Scan chains of the final layout, release run
    :header-rows: 1
 
    * - chains
@@ -352,7 +352,7 @@ The chain table is ``build/attn_tile/scan_chains.csv``, and ``make
 check-scan`` writes the length and polarity of each chain. Both change with the
 layout, so the chip's test program takes them from the release build. ``make
 check-scan`` shifted 8,192 bits through all 32 chains of the final DEF in the
-fifth run.
+release run.
 
 In shift mode ``scan_en`` is 1, which also opens every clock gate through its
 test enable, so the control gate passes every ``clk`` edge and both domains
@@ -422,10 +422,10 @@ the abstract leaves free.
 The tile's last timing repair counts a bus wire on every reserved track,
 switching against the tile's nets. With the bus quiet the tile meets setup at
 SS with 11.9 ps to spare, and with every bus wire switching against its
-neighbours with 5.4 ps (``make check-coupling`` in the fifth run). With the
+neighbours with 5.4 ps (``make check-coupling`` in the release run). With the
 bus switching with every net on early paths and against it on late ones, hold
 at FF is met with 11.7 ps in both modes and setup at SS with 5.3 ps (``make
-check-coupling`` on the layout of commit ef4b296). These figures are the
+check-coupling`` in the release run). These figures are the
 project's own timing, which the sign-off command does not repeat.
 
 Power
@@ -435,7 +435,7 @@ The supply pins ``VDD`` and ``VSS`` are M9 straps, 0.8 um wide, one of each net
 every 2.688 um across the whole die, from y = 1.071 um to 180.369 um. Of the
 2.5% of static drop per rail, the tile takes 1.0% from its M9 pins to its cells
 and SRAMs, and sign-off holds it to that. The chip's bumps and grid must
-therefore deliver each rail to the tile's straps within 1.5%. In the fifth run
+therefore deliver each rail to the tile's straps within 1.5%. In the release run
 the tile's own drop was 0.35% on VDD and 0.46% on VSS, fed over all of its M9
 pin shapes.
 

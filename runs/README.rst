@@ -119,6 +119,15 @@ below the table give the paths, causes and fixes.
      - 0 over real capacity; 5,552 edges over the adjusted capacity
      - 0 router violations; 0 DRC markers beyond the stock rules
      - 20,431
+   * - release 1.0, clean clone, release bars
+     - 5475024
+     - GDS, hand-off views and manifest, whole sign-off with the record compared: SIGNOFF PASS
+     - +20.3
+     - 0
+     - +11.4
+     - 0 over real capacity; 5,552 edges over the adjusted capacity (same layout as b9694d2)
+     - 0 router violations; 0 DRC markers beyond the stock rules
+     - 20,431
 
 Records
 -------
@@ -131,3 +140,4 @@ Records
 * `Fourth and fifth whole sign-off runs <fourth_signoff.rst>`_
 * `Static drop: placed trial, router and sign-off <ir_drop.rst>`_
 * `Other draws of the sampled checks <other_draws.rst>`_
+* `Release 1.0 <release_1_0.rst>`_
