@@ -228,3 +228,4 @@ include mk/checks.mk
 include mk/coupling.mk
 include mk/release.mk
 include mk/ir.mk
+include mk/eco.mk
