@@ -14,6 +14,10 @@ ECO_COPIED := design.json rtl tb model tests/cases
 ECO_COPIED_FILES := $(DESIGN_JSON) $(shell find rtl tb model tests/cases -type f -not -path '*/__pycache__/*' | sort)
 ECO_RTL_FILES := $(addprefix $(ECO_TREE)/,$(RTL_FILES))
 
+# The ECO layout's own checks run in a second make with BUILD set to the ECO's
+# folder, where none of the rules below are needed.
+ifneq ($(BUILD),$(ECO_BUILD))
+
 # patched copy of the sources
 $(ECO_STAMPS)/tree.sha256: $(ECO_COPIED_FILES) $(ECO_PATCHES) scripts/eco_tree.py FORCE
 	@scripts/stage_hash.py $@ $(ECO_COPIED_FILES) $(ECO_PATCHES) scripts/eco_tree.py
@@ -40,4 +44,88 @@ $(ECO_NETLIST): $(ECO_STAMPS)/synth.sha256
 
 eco-synth: $(ECO_NETLIST)
 
-.PHONY: eco-tree eco-synth
+
+# The changed logic alone, as its own small design: its cells are the ones
+# that the ECO adds to the released layout.
+ECO_DELTA_TOP := perf_skips_eco
+ECO_DELTA_DIR := $(ECO_BUILD)/delta
+ECO_DELTA := $(ECO_DELTA_DIR)/$(ECO_DELTA_TOP).v
+ECO_DELTA_SETTINGS = DESIGN=$(ECO_DELTA_TOP) SYNTH_DIR=$(ECO_DELTA_DIR) SDC=eco/$(ECO_DELTA_TOP).sdc \
+    RTL_FILES=eco/$(ECO_DELTA_TOP).sv RTL_INCLUDES= RESETS= LIB_FILES="$(SLOW_LIBS)" \
+    LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)"
+
+$(ECO_STAMPS)/delta.sha256: eco/$(ECO_DELTA_TOP).sv eco/$(ECO_DELTA_TOP).sdc tools/synth.tcl FORCE
+	@scripts/stage_hash.py $@ eco/$(ECO_DELTA_TOP).sv eco/$(ECO_DELTA_TOP).sdc tools/synth.tcl \
+	    --text "$(SYNTH_VERSION)" --text '$(ECO_DELTA_SETTINGS)'
+
+$(ECO_DELTA): $(ECO_STAMPS)/delta.sha256
+	@mkdir -p $(ECO_DELTA_DIR) $(ECO_LOGS)
+	$(ECO_DELTA_SETTINGS) THREADS=$(THREADS) $(SYNTH) 2>&1 | tee $(ECO_LOGS)/delta.log
+
+eco-delta: $(ECO_DELTA)
+
+# The ECO on release 1.0's final database: the new cells placed beside the
+# logic that they join, their nets routed and repaired, then the final stage
+# of the released flow (fill, extraction, GDS) on the result.
+ECO_PNR_ENV = $(subst BUILD=$(BUILD) NETLIST=$(NETLIST),BUILD=$(ECO_BUILD) NETLIST=$(ECO_NETLIST),$(PNR_ENV))
+ECO_START := $(BUILD)/7_final.odb
+ECO_INPUTS := $(ECO_START) $(ECO_DELTA) $(ECO_DELTA_DIR)/results.txt $(SYNTH_DIR)/registers.tsv \
+    $(ECO_SYNTH_DIR)/registers.tsv $(BUILD)/scan_chains.csv $(FLOW_COMMON) flow/closing.tcl flow/eco.tcl \
+    $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/floorplan.json $(BUILD)/lane_registers.csv
+ECO_SETTINGS = ECO_PREFIX=$(ECO)_ ECO_NETLIST=$(ECO_DELTA) ECO_RESULTS=$(ECO_DELTA_DIR)/results.txt \
+    REGISTERS=$(SYNTH_DIR)/registers.tsv PATCHED_REGISTERS=$(ECO_SYNTH_DIR)/registers.tsv \
+    SCAN_CHAINS=$(BUILD)/scan_chains.csv SCAN_CHAINS_OUT=$(ECO_BUILD)/scan_chains.csv
+
+$(ECO_DELTA_DIR)/results.txt $(SYNTH_DIR)/registers.tsv $(ECO_SYNTH_DIR)/registers.tsv: ;
+$(ECO_DELTA_DIR)/results.txt: $(ECO_DELTA)
+$(ECO_SYNTH_DIR)/registers.tsv: $(ECO_NETLIST)
+$(SYNTH_DIR)/registers.tsv: $(NETLIST)
+$(BUILD)/scan_chains.csv: $(BUILD)/5_cts.odb ;
+
+$(ECO_STAMPS)/eco.sha256: $(ECO_INPUTS) FORCE
+	@scripts/stage_hash.py $@ $(ECO_INPUTS) --text "$(PNR_VERSION)" --text '$(ECO_PNR_ENV) $(ECO_SETTINGS)'
+
+$(ECO_BUILD)/6_eco.odb: $(ECO_STAMPS)/eco.sha256
+	@mkdir -p $(ECO_LOGS)
+	$(ECO_PNR_ENV) $(ECO_SETTINGS) IN_DB=$(ECO_START) OUT_DB=$@ OUT_DEF=$(@:.odb=.def) \
+	    $(PNR) -log $(ECO_LOGS)/6_eco.log flow/eco.tcl
+	cp $(BUILD)/floorplan.json $(BUILD)/lane_registers.csv $(ECO_BUILD)/
+
+$(ECO_STAMPS)/eco_final.sha256: $(ECO_BUILD)/6_eco.odb $(FINAL_INPUTS) $(ECO_NETLIST) $(FUNC_SDC) $(SHIFT_SDC) FORCE
+	@scripts/stage_hash.py $@ $(ECO_BUILD)/6_eco.odb $(FINAL_INPUTS) $(ECO_NETLIST) $(FUNC_SDC) $(SHIFT_SDC) \
+	    --text "$(PNR_VERSION)" --text '$(ECO_PNR_ENV)'
+
+$(ECO_BUILD)/7_final.odb: $(ECO_STAMPS)/eco_final.sha256
+	$(ECO_PNR_ENV) IN_DB=$(ECO_BUILD)/6_eco.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def) \
+	    $(PNR) -log $(ECO_LOGS)/7_final.log flow/final.tcl
+
+eco-route: $(ECO_BUILD)/6_eco.odb
+eco: $(ECO_BUILD)/7_final.odb
+
+# Hand-off views, sign-off and the own checks of the ECO layout, by the
+# released flow's targets in the ECO's folder.
+ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_BUILD)/7_final.odb BUILD=$(ECO_BUILD) NETLIST=$(ECO_NETLIST) \
+    RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_CONFIG=signoff/$(ECO_NAME).toml \
+    SIGNOFF_RECORD="runs/signoff.csv build/signoff/$(ECO_NAME)/report.json"
+ECO_CHECK_FILES = CHECK_DEF=$(ECO_BUILD)/7_final.def CLOCK_DEF=$(ECO_BUILD)/7_final.def \
+    CLOCK_SPEF=$(ECO_BUILD)/7_final.spef
+
+eco-handoff: eco
+	$(ECO_MAKE) handoff
+
+eco-checks: eco-handoff
+	$(ECO_MAKE) checks $(ECO_CHECK_FILES)
+
+eco-signoff: eco-handoff
+	status=0; \
+	signoff run signoff/$(ECO_NAME).toml $(SIGNOFF_OPTIONS) || status=1; \
+	$(ECO_MAKE) checks $(ECO_CHECK_FILES) || status=1; \
+	$(ECO_MAKE) interfaces || status=1; \
+	$(ECO_MAKE) interfaces INTERFACES_SPEF=$(ECO_BUILD)/coupling/switching.spef \
+	    INTERFACES_CSV=$(ECO_BUILD)/reports/interfaces_bus.csv || status=1; \
+	$(ECO_MAKE) -o handoff manifest || status=1; \
+	exit $$status
+
+endif
+
+.PHONY: eco-tree eco-synth eco-delta eco-route eco eco-handoff eco-checks eco-signoff

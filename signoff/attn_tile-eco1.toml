@@ -3,14 +3,28 @@ design = "build/attn_tile-eco1/design.json"
 
 [files]
 synth = "build/attn_tile-eco1/synth/attn_tile.v"
-def = "build/attn_tile-eco1/9_final.def"
-gds = "build/attn_tile-eco1/9_final.gds"
+def = "build/attn_tile-eco1/7_final.def"
+gds = "build/attn_tile-eco1/7_final.gds"
 
-# The ECO starts from release 1.0's final layout. Fill is taken out where the
-# new cells go and put back around them.
+# The ECO starts from release 1.0's final layout. Fill is taken out around
+# the new cells and put back where they leave room.
 [frozen]
 start = "build/attn_tile/7_final.def"
 keep = ["placement", "pins", "pin_order", "outline"]
+
+# The ECO's own targets. The changed logic synthesizes to 216 cells, the 43
+# released nets that it reads get one buffer each, and the repair may add a
+# tenth of the changed logic again: 281 cells. Each new cell drives one new
+# net, each of the 77 released nets that the ECO joins is rerouted, and the
+# router may move as many neighbours again: 435 nets. Placement above holds
+# every lane register and macro where release 1.0 put it.
+[[goal]]
+figure = "cells_added"
+max = 281
+
+[[goal]]
+figure = "nets_rerouted"
+max = 435
 
 [[mode]]
 name = "func"
