@@ -120,6 +120,55 @@ check-scan-faults: check-scan
 	    $(call expect_failure,$$name.log,"^SCAN FAIL"); \
 	done
 
+# A change of scan_en between shift cycles, from the port to the SE pin of
+# every scan flop and clock gate: setup at SS and hold at FF, each in a session
+# of its own. The layout is an .odb or a .def, and the SPEF sits beside it
+# unless named.
+SCAN_ENABLE_DB ?= $(BUILD)/7_final.odb
+SCAN_ENABLE_SPEF ?= $(basename $(SCAN_ENABLE_DB)).spef
+SCAN_ENABLE_SDC ?= $(SHIFT_SDC)
+SCAN_ENABLE_DIR ?= $(dir $(SCAN_ENABLE_DB))checks/scan_enable
+SCAN_ENABLE_FAULT_DEF ?= $(basename $(SCAN_ENABLE_DB)).def
+
+# scan_enable_check(layout, SPEF, SDC, folder)
+scan_enable_check = mkdir -p $(4); status=0; \
+    for corner in slow fast; do \
+        $(PNR_ENV) SCAN_ENABLE_CORNER=$$corner SCAN_ENABLE_DB=$(1) SCAN_ENABLE_SPEF=$(2) SCAN_ENABLE_SDC=$(3) \
+            SCAN_ENABLE_DIR=$(4) $(PNR) -log $(4)/$$corner.log flow/scan_enable.tcl > /dev/null 2>&1 || status=1; \
+        grep -h '^scan_enable: ' $(4)/$$corner.log || status=1; \
+        grep -q "^scan_enable: $$corner [a-z]*: PASS$$" $(4)/$$corner.log || status=1; \
+    done; \
+    if [ $$status = 0 ]; then echo "SCAN ENABLE PASS"; else echo "SCAN ENABLE FAIL"; exit 1; fi
+
+check-scan-enable:
+	@mkdir -p $(SCAN_ENABLE_DIR)
+	@$(call scan_enable_check,$(SCAN_ENABLE_DB),$(SCAN_ENABLE_SPEF),$(SCAN_ENABLE_SDC),$(SCAN_ENABLE_DIR)) \
+	    2>&1 | tee $(SCAN_ENABLE_DIR)/scan_enable.log
+
+# Damaged copies of the constraints, the DEF or the SPEF, named by each case's
+# input line, and a SPEF that is not there.
+check-scan-enable-faults:
+	@mkdir -p $(CHECK_DIR)/faults
+	@for fault in tests/cases/checks/scan_enable/*.sed; do \
+	    name=$(CHECK_DIR)/faults/scan_enable_$$(basename $$fault .sed); \
+	    layout=$(SCAN_ENABLE_DB); spef=$(SCAN_ENABLE_SPEF); sdc=$(SCAN_ENABLE_SDC); \
+	    case $$(sed -n 's/^# input: //p' $$fault) in \
+	        sdc) source=$$sdc; sdc=$$name.sdc; damaged=$$sdc ;; \
+	        def) source=$(SCAN_ENABLE_FAULT_DEF); layout=$$name.def; damaged=$$layout ;; \
+	        spef) source=$$spef; spef=$$name.spef; damaged=$$spef ;; \
+	        *) echo "$$fault: no input line"; exit 1 ;; \
+	    esac; \
+	    sed -f $$fault $$source > $$damaged; \
+	    if cmp -s $$source $$damaged; then echo "$$fault changes nothing"; exit 1; fi; \
+	    expect=$$(sed -n 's/^# expect: //p' $$fault); \
+	    if ($(call scan_enable_check,$$layout,$$spef,$$sdc,$$name)) > $$name.log 2>&1; \
+	    $(call expect_failure,$$name.log,"^scan_enable: .*: FAIL: .*$$expect"); \
+	    rm -f $$damaged; \
+	done
+	@name=$(CHECK_DIR)/faults/scan_enable_spef_missing; \
+	if ($(call scan_enable_check,$(SCAN_ENABLE_DB),$$name.spef,$(SCAN_ENABLE_SDC),$$name)) > $$name.log 2>&1; \
+	$(call expect_failure,$$name.log,"^scan_enable: .*: FAIL: missing input: SCAN_ENABLE_SPEF")
+
 # insertion delay and skew of clk and clk_ctl
 check-clock:
 	@mkdir -p $(CHECK_DIR)
@@ -200,12 +249,13 @@ check-views-faults:
 	    rm -rf $$name; \
 	done
 
-checks: check-floorplan check-cells check-xprop check-scan check-clock check-contracts check-coupling check-views
+checks: check-floorplan check-cells check-xprop check-scan check-scan-enable check-clock check-contracts check-coupling \
+    check-views
 
-check-faults: check-floorplan-faults check-cells-faults check-xprop-faults check-scan-faults check-clock-faults check-equiv-faults \
-    check-contracts-faults check-coupling-faults check-views-faults check-manifest-faults check-interfaces-faults \
-    check-ir-faults
+check-faults: check-floorplan-faults check-cells-faults check-xprop-faults check-scan-faults check-scan-enable-faults \
+    check-clock-faults check-equiv-faults check-contracts-faults check-coupling-faults check-views-faults \
+    check-manifest-faults check-interfaces-faults check-ir-faults
 
 .PHONY: checks check-faults check-floorplan check-floorplan-faults check-cells check-cells-faults check-xprop \
-    check-xprop-faults check-scan check-scan-faults check-clock check-clock-faults check-equiv-faults \
-    check-contracts check-contracts-faults check-views check-views-faults
+    check-xprop-faults check-scan check-scan-faults check-scan-enable check-scan-enable-faults check-clock \
+    check-clock-faults check-equiv-faults check-contracts check-contracts-faults check-views check-views-faults
