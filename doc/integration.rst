@@ -376,6 +376,9 @@ shift together.
        (``make interfaces``)
 
 Neither mode times a change of ``scan_en`` or the capture cycle of a scan test.
+``make check-scan-enable`` times the change between shift cycles on its own,
+from the port to the SE pin of every scan flop and clock gate at the shift
+clock and port budget, and leaves the capture cycle untimed.
 
 Pins, routing and the reserved tracks
 -------------------------------------
