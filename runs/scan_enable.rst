@@ -45,9 +45,9 @@ The check fails on any of these:
    * - ``SCAN_ENABLE_DIR``
      - ``checks/scan_enable`` in the layout's folder
 
-The ECO layout is timed by ``make check-scan-enable THREADS=8
-SCAN_ENABLE_DB=build/attn_tile-eco1/9_final.odb``, which reads
-``9_final.spef`` beside it and writes into
+The ECO layout is timed by ``make eco-checks``, which runs the same target
+with the build folder set to ``build/attn_tile-eco1``, so that it reads
+``7_final.odb`` and ``7_final.spef`` there and writes into
 ``build/attn_tile-eco1/checks/scan_enable/``.
 
 Release 1.0
