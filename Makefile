@@ -151,7 +151,8 @@ EARLY_DB ?= $(BUILD)/4_place.def
 
 # The project's own checks run after the command whatever its verdict, and
 # the target fails if either fails. The interface timing report and the
-# manifest of the views, with the run's report, come last.
+# manifest of the views, with the run's report, come last. Release 1.0 is
+# signed off first, then ECO 1 on its layout, one run at a time.
 signoff: final handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) || status=1; \
@@ -161,6 +162,7 @@ signoff: final handoff
 	$(MAKE) interfaces INTERFACES_SPEF=$(COUPLING_DIR)/switching.spef \
 	    INTERFACES_CSV=$(BUILD)/reports/interfaces_bus.csv || status=1; \
 	$(MAKE) -o handoff manifest || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 early: $(EARLY_DB)
@@ -168,13 +170,17 @@ early: $(EARLY_DB)
 
 # continuous integration: the RTL checks, the flow through detailed routing,
 # the early constraint check on the placed design, the project's own checks
-# and equivalence of the routed netlist
+# and equivalence of the routed netlist, then ECO 1 through its detailed
+# routing, with its sources' lock, design and bench checks
 ci: route
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_rtl
 	$(MAKE) early
 	$(MAKE) check-floorplan check-cells check-scan CHECK_DEF=$(BUILD)/6_route.def
 	$(MAKE) check-xprop check-contracts
 	$(MAKE) equiv
+	$(MAKE) eco-route
+	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench --out $(ECO_BUILD)/ci_rtl
+	$(ECO_MAKE) equiv EQUIV_NETLIST=$(ECO_BUILD)/6_eco.v
 
 # Equivalence of a netlist with the RTL, by default the routed one. The RTL
 # ties scan_out low and the netlist drives it from the chains, so the port is

@@ -190,7 +190,7 @@ CONTRACTS = python3 tb/run_contracts.py --jobs $(THREADS)
 
 check-contracts:
 	@mkdir -p $(CHECK_DIR)
-	$(CONTRACTS) --build $(CHECK_DIR)/contracts
+	$(CONTRACTS) --build $(abspath $(CHECK_DIR))/contracts
 
 check-contracts-faults:
 	@mkdir -p $(CHECK_DIR)/faults

@@ -106,7 +106,8 @@ eco: $(ECO_BUILD)/7_final.odb
 # released flow's targets in the ECO's folder.
 ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_BUILD)/7_final.odb BUILD=$(ECO_BUILD) NETLIST=$(ECO_NETLIST) \
     RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_CONFIG=signoff/$(ECO_NAME).toml \
-    SIGNOFF_RECORD="runs/signoff.csv build/signoff/$(ECO_NAME)/report.json"
+    SIGNOFF_RECORD="runs/signoff.csv build/signoff/$(ECO_NAME)/report.json" \
+    CONTRACTS="cd $(ECO_TREE) && python3 tb/run_contracts.py --jobs $(THREADS)"
 ECO_CHECK_FILES = CHECK_DEF=$(ECO_BUILD)/7_final.def CLOCK_DEF=$(ECO_BUILD)/7_final.def \
     CLOCK_SPEF=$(ECO_BUILD)/7_final.spef
 
