@@ -161,6 +161,7 @@ signoff: final handoff
 	$(MAKE) interfaces || status=1; \
 	$(MAKE) interfaces INTERFACES_SPEF=$(COUPLING_DIR)/switching.spef \
 	    INTERFACES_CSV=$(BUILD)/reports/interfaces_bus.csv || status=1; \
+	$(MAKE) ir || status=1; \
 	$(MAKE) -o handoff manifest || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	exit $$status

@@ -124,6 +124,7 @@ eco-signoff: eco-handoff
 	$(ECO_MAKE) interfaces || status=1; \
 	$(ECO_MAKE) interfaces INTERFACES_SPEF=$(ECO_BUILD)/coupling/switching.spef \
 	    INTERFACES_CSV=$(ECO_BUILD)/reports/interfaces_bus.csv || status=1; \
+	$(ECO_MAKE) ir IR_POWER=build/signoff/$(ECO_NAME)/power/instances.tsv || status=1; \
 	$(ECO_MAKE) -o handoff manifest || status=1; \
 	exit $$status
 
