@@ -128,6 +128,24 @@ below the table give the paths, causes and fixes.
      - 0 over real capacity; 5,552 edges over the adjusted capacity (same layout as b9694d2)
      - 0 router violations; 0 DRC markers beyond the stock rules
      - 20,431
+   * - ECO 1, first run (worktree)
+     - before a41bb93
+     - ECO routed
+     - -35.6
+     - -66.8
+     - +12.2
+     - 
+     - 0 router violations
+     - 
+   * - ECO 1, frozen and timing checks
+     - a41bb93
+     - ECO GDS, sign-off --only frozen, equiv, rtl, structure, size, slack, electrical, placement, routing
+     - +19.4
+     - 0
+     - +11.4
+     - 
+     - 0 router violations
+     - 20,463
 
 Records
 -------
@@ -142,3 +160,4 @@ Records
 * `Other draws of the sampled checks <other_draws.rst>`_
 * `Release 1.0 <release_1_0.rst>`_
 * `Timing of a scan_en change <scan_enable.rst>`_
+* `ECO 1 on the released layout <eco1.rst>`_
