@@ -45,3 +45,36 @@ reason = "descriptor bits 63:62 are ignored, and register addresses are word ali
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.0
+
+# Runs of the axil and gated_hold scenarios outside the listed plusargs, with
+# stalls, fill pauses or both, at the listed fetch latency and at 300.
+[[extra_bench]]
+top = "attn_tile_tb"
+files = [
+  "build/attn_tile-eco1/tree/tb/bench_pkg.sv",
+  "build/attn_tile-eco1/tree/tb/stream_monitor.sv",
+  "build/attn_tile-eco1/tree/tb/part_checker.sv",
+  "build/attn_tile-eco1/tree/tb/fetch_engine.sv",
+  "build/attn_tile-eco1/tree/tb/attn_tile_tb.sv",
+]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=axil +seed=1 +stall=20 +pause=0 +pause_last=0 +latency=64",
+  "+test=axil +seed=1 +stall=20 +pause=0 +pause_last=0 +latency=300",
+  "+test=axil +seed=2 +stall=20 +pause=3 +pause_last=700 +latency=64",
+  "+test=axil +seed=2 +stall=20 +pause=3 +pause_last=700 +latency=300",
+  "+test=axil +seed=3 +stall=20 +pause=0 +pause_last=0 +latency=64",
+  "+test=axil +seed=3 +stall=20 +pause=0 +pause_last=0 +latency=300",
+  "+test=axil +seed=3 +stall=20 +pause=3 +pause_last=700 +latency=64",
+  "+test=axil +seed=3 +stall=20 +pause=3 +pause_last=700 +latency=300",
+  "+test=axil +seed=4 +stall=0 +pause=3 +pause_last=700 +latency=64",
+  "+test=axil +seed=4 +stall=0 +pause=3 +pause_last=700 +latency=300",
+  "+test=axil +seed=4 +stall=20 +pause=0 +pause_last=0 +latency=64",
+  "+test=axil +seed=4 +stall=20 +pause=3 +pause_last=700 +latency=64",
+  "+test=axil +seed=4 +stall=20 +pause=3 +pause_last=700 +latency=300",
+  "+test=axil +seed=5 +stall=20 +pause=0 +pause_last=0 +latency=64",
+  "+test=axil +seed=5 +stall=20 +pause=0 +pause_last=0 +latency=300",
+  "+test=axil +seed=5 +stall=20 +pause=3 +pause_last=700 +latency=64",
+  "+test=axil +seed=5 +stall=20 +pause=3 +pause_last=700 +latency=300",
+  "+test=gated_hold +seed=3 +stall=20 +pause=3 +pause_last=700 +latency=300",
+]
