@@ -141,3 +141,4 @@ Records
 * `Static drop: placed trial, router and sign-off <ir_drop.rst>`_
 * `Other draws of the sampled checks <other_draws.rst>`_
 * `Release 1.0 <release_1_0.rst>`_
+* `Bench timing of the extra runs <bench_timing.rst>`_
