@@ -160,4 +160,5 @@ Records
 * `Other draws of the sampled checks <other_draws.rst>`_
 * `Release 1.0 <release_1_0.rst>`_
 * `Timing of a scan_en change <scan_enable.rst>`_
+* `Bench timing of the extra runs <bench_timing.rst>`_
 * `ECO 1 on the released layout <eco1.rst>`_
