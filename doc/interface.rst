@@ -191,7 +191,12 @@ Registers
 The registers are on ``clk_ctl``. Addresses are byte addresses, and bits 1:0
 are ignored. A write honours ``s_axi_wstrb``. An address that is not in the
 table reads 0 and answers SLVERR (``2'b10``) to reads and writes, and the write
-has no effect. Every other access answers OKAY.
+has no effect. Every other access answers OKAY, and a write to a read-only
+register changes nothing.
+
+The table gives the map of release 1.1. Release 1.0 has no ``PERF_SKIPS``
+and its ``ID`` gives version 0 (0x41540020), so it answers 0x020 as an
+unmapped address: a read returns 0 with SLVERR, and a write answers SLVERR.
 
 .. list-table::
    :header-rows: 1
@@ -204,8 +209,8 @@ has no effect. Every other access answers OKAY.
    * - 0x000
      - ``ID``
      - RO
-     - 0x41540020
-     - 31:16 0x4154, 15:8 version 0, 7:0 ``LANES``
+     - 0x41540120
+     - 31:16 0x4154, 15:8 version 1 (release 1.1), 7:0 ``LANES``
    * - 0x004
      - ``CTRL``
      - RW
@@ -242,7 +247,13 @@ has no effect. Every other access answers OKAY.
      - ``PERF_CLEAR``
      - WO
      - 
-     - writing any value clears both counters
+     - writing any value clears the counters
+   * - 0x020
+     - ``PERF_SKIPS``
+     - RO
+     - 0
+     - block descriptors skipped, by the bound test or as fully masked,
+       since the core reset or the last clear (release 1.1)
 
 ``STATUS.nan`` is set by a NaN code (0x7F or 0xFF) in a byte of an
 accepted query row beat or fill beat. Header beats never set it, and every
@@ -254,7 +265,13 @@ edge that commits the write, and a NaN code accepted at the committing edge
 or one ``clk`` cycle before it leaves the bit set. ``STATUS.idle`` follows the
 core's state one cycle late. A write to ``PERF_CLEAR`` clears the counters
 whatever its strobes, at the first ``clk`` edge after the ``clk_ctl`` edge
-that commits the write.
+that commits the write. Each counter is 32 bits wide and wraps from 2^32 - 1
+to 0.
+
+``PERF_SKIPS`` counts a descriptor at the ``clk`` edge at which the
+scheduler registers its skip test result. A skip registered at the edge at
+which a clear takes effect is not counted, so the counter reads 0 after
+that edge.
 
 ``STATUS.nan`` and the counters are in the core domain. They are cleared by
 ``rst_n`` and not by ``ctl_rst_n``. When a NaN code arrives in the same cycle as

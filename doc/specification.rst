@@ -343,9 +343,10 @@ The throughput figure is ``pair_rate_pct = 100 * pairs * 128 / (LANES *
 cycles)``, where ``pairs`` counts ``R * 128`` for each computed block and
 ``cycles`` runs from the first K read to the last K read of the run, group and
 block boundaries included. The ``PERF_WINDOW`` register gives ``cycles`` and
-``PERF_READS`` the number of K read cycles. The target is at least 96 on the
-sustained workload: full groups of 16 rows, runs of skipped blocks between
-computed ones, and a fetch latency of 256 cycles.
+``PERF_READS`` the number of K read cycles. From release 1.1, ``PERF_SKIPS``
+gives the number of skipped blocks, by either test. The target is at least 96
+on the sustained workload: full groups of 16 rows, runs of skipped blocks
+between computed ones, and a fetch latency of 256 cycles.
 
 Clocks and resets
 -----------------
