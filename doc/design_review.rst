@@ -125,3 +125,61 @@ Second review
        runs on M7 over the KV macros.
      - ``make coupling``: quiet bus +11.9 ps, switching bus +5.4 ps once
        M7 was closed over the KV macros (runs/m7_coupling.rst, fourth run)
+
+Review of release 1.1
+---------------------
+
+The change of release 1.1 (``PERF_SKIPS`` and ``ID`` version 1, made as an ECO
+on release 1.0's layout) was reviewed from the requirements, the plan and the
+change's own description, against the released RTL and documents. The logic of
+the counter, its clear, its resets and its read were found sound, and the
+findings concern what surrounds it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Release 1.0's bench expects ``ID`` version 0 and SLVERR at 0x020, so
+       every run fails on release 1.1, and nothing tests the new counter.
+     - medium
+     - A bench patch applied with the RTL patch: version 1, word 8 mapped and
+       read-only, the count bounded at every read and exact at the end of
+       every run, a clear at the edge of a skip, each reset alone, a write to
+       0x020.
+     - ECO configuration, bench: 12 of 12 pass; mutants of the counter drawn
+       with seeds 2 and 3 caught
+   * - E2
+     - The counter wraps at 2^32, which takes at least 2^32 cycles to reach,
+       so the wrap and the upper bits are never exercised.
+     - low
+     - None in this release. The bench carries the count past 2^12 with 4,096
+       fully masked blocks.
+     - not covered: listed in the bench's limits
+   * - E3
+     - The register table, the ``PERF_CLEAR`` row and the scan chain table
+       still described release 1.0.
+     - low
+     - The interface specification gives release 1.1's map and what 1.0
+       answers at 0x020, and the integration notes give the chains of both
+       releases.
+     - the documents
+   * - E4
+     - Chain 0 grows from 895 to 927 flops, so a shift of all chains takes 31
+       more cycles a pattern.
+     - low
+     - None. The new registers sit on the clock leaves of chain 0's strip,
+       and moving them to other chains would lengthen their wires.
+     - integration notes, scan chains
+   * - E5
+     - Equivalence of the ECO's cells with the patched RTL's synthesis leaves
+       the step from the patched RTL to that synthesis unproved.
+     - low
+     - The whole ECO netlist is also proved against the patched RTL.
+     - sign-off checks ``equiv`` and ``rtl`` on the ECO layout: pass; CI's
+       equivalence of the ECO's routed netlist with the patched RTL
