@@ -12,3 +12,16 @@ attn_tile,setup_slack_ns,0.020292
 attn_tile,synth_cells,107275
 attn_tile,timed_endpoints,120524
 attn_tile,wire_length_um,1.33311e+06
+attn_tile-eco1,bench_pair_rate_pct,97.8
+attn_tile-eco1,cell_area_um2,20462.6
+attn_tile-eco1,core_area_um2,33928.8
+attn_tile-eco1,die_area_um2,65980.4
+attn_tile-eco1,excepted_endpoints,0
+attn_tile-eco1,exceptions,2
+attn_tile-eco1,hold_slack_ns,0.011367
+attn_tile-eco1,period_ns,0.833
+attn_tile-eco1,power_mw,206.309
+attn_tile-eco1,setup_slack_ns,0.019422
+attn_tile-eco1,synth_cells,107883
+attn_tile-eco1,timed_endpoints,120652
+attn_tile-eco1,wire_length_um,1.33689e+06
