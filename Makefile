@@ -236,3 +236,4 @@ include mk/coupling.mk
 include mk/release.mk
 include mk/ir.mk
 include mk/eco.mk
+include mk/drc.mk
