@@ -4,6 +4,7 @@ DRC_DIR ?= $(dir $(DRC_GDS))drc_full
 DRC_JOBS ?= $(THREADS)
 DRC_DECK ?= $(PLATFORM_DIR)/drc/asap7.lydrc
 DRC_STOCK ?= tests/cases/drc/stock_rules.txt
+DRC_OPTIONS ?=
 DRC_FULL = $(PYTHON_EXE) scripts/drc_full.py --deck $(DRC_DECK) $(addprefix --macro-lef ,$(MACRO_LEFS))
 
 # window of the faults, and a box inside it where the added rectangle goes
@@ -12,7 +13,7 @@ DRC_FAULT_BOX := 217 30 224 37
 
 drc-full:
 	@mkdir -p $(DRC_DIR)
-	$(DRC_FULL) $(DRC_GDS) --out $(DRC_DIR) --jobs $(DRC_JOBS) --stock $(DRC_STOCK) 2>&1 | tee $(DRC_DIR)/drc_full.log
+	$(DRC_FULL) $(DRC_GDS) --out $(DRC_DIR) --jobs $(DRC_JOBS) --stock $(DRC_STOCK) $(DRC_OPTIONS) 2>&1 | tee $(DRC_DIR)/drc_full.log
 
 eco-drc-full:
 	$(ECO_MAKE) drc-full

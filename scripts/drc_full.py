@@ -3,6 +3,7 @@ import argparse
 import collections
 import csv
 import fnmatch
+import hashlib
 import math
 import multiprocessing
 import os
@@ -174,47 +175,59 @@ def write_clip(path, region):
 
 
 def run_window(task):
-    column, row, region, window, deck, folder, timeout, keep = task
+    column, row, region, deck, folder, timeout, keep, resume = task
     name = window_name(column, row)
     clip = folder / "clips" / f"{name}.gds"
     report = folder / "reports" / f"{name}.lyrdb"
     log = folder / "logs" / f"{name}.log"
+    done = folder / "done" / f"{name}.txt"
+    if resume and done.is_file() and report.is_file():
+        seconds = float(done.read_text())
+        result = read_report(report, column, row)
+        return (name, *result, seconds, True)
     report.unlink(missing_ok=True)
     start = time.monotonic()
     write_clip(clip, region)
     command = ["klayout", "-b", "-r", str(deck), "-rd", f"in_gds={clip}", "-rd", f"report_file={report}"]
     try:
         with open(log, "w") as stream:
-            result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, timeout=timeout)
+            run = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, timeout=timeout)
     except subprocess.TimeoutExpired:
-        return name, None, f"deck run timed out after {timeout} s", time.monotonic() - start
+        return name, None, f"deck run timed out after {timeout} s", time.monotonic() - start, False
     seconds = time.monotonic() - start
-    if result.returncode != 0:
-        return name, None, f"deck run exited {result.returncode}, see {log}", seconds
+    if run.returncode != 0:
+        return name, None, f"deck run exited {run.returncode}, see {log}", seconds, False
     if not report.is_file():
-        return name, None, f"deck run wrote no report {report}", seconds
+        return name, None, f"deck run wrote no report {report}", seconds, False
+    result = read_report(report, column, row)
+    if result[0] is not None:
+        done.write_text(f"{seconds:.1f}\n")
+        if not keep:
+            clip.unlink()
+    return (name, *result, seconds, False)
+
+
+def read_report(report, column, row):
     database = rdb.ReportDatabase("")
     try:
         database.load(str(report))
     except RuntimeError as error:
-        return name, None, f"unreadable report {report}: {error}", seconds
+        return None, f"unreadable report {report}: {error}"
     rules = {rule_name(category) for category in database.each_category()}
     if not rules:
-        return name, None, f"report {report} holds no rules", seconds
+        return None, f"report {report} holds no rules"
     inside = []
     margin = 0
     for item in database.each_item():
         rule = rule_name(database.category_by_id(item.category_id()))
         box = marker_box(item)
         if box.empty():
-            return name, None, f"{report}: a marker of {rule} has no shape", seconds
+            return None, f"{report}: a marker of {rule} has no shape"
         if grid.owner(box.center().x, box.center().y) == (column, row):
             inside.append((rule, box))
         else:
             margin += 1
-    if not keep:
-        clip.unlink()
-    return name, (rules, inside, margin), None, seconds
+    return (rules, inside, margin), None
 
 
 def read_stock(args):
@@ -261,6 +274,8 @@ def main():
     parser.add_argument("--windows", help="comma-separated windows such as x3y5, instead of all")
     parser.add_argument("--timeout", type=float, default=1800, help="seconds for one window")
     parser.add_argument("--keep-clips", action="store_true")
+    parser.add_argument("--resume", action="store_true",
+                        help="take the windows that an earlier run on the same inputs finished")
     args = parser.parse_args()
 
     stock = read_stock(args)
@@ -296,16 +311,27 @@ def main():
           f"{grid.rows} windows of {grid.pitch_x:.3f} x {grid.pitch_y:.3f} um, margin {args.margin} um")
     print(f"drc-full: deck {args.deck}, {args.jobs} jobs, {len(macros)} macros, {len(tap_instances)} tap cells")
 
-    for folder in ("clips", "reports", "logs"):
+    for folder in ("clips", "reports", "logs", "done"):
         (args.out / folder).mkdir(parents=True, exist_ok=True)
+    digest = hashlib.sha256()
+    for path in (args.gds, args.deck):
+        digest.update(path.read_bytes())
+    digest.update(f"{args.margin} {TAP_REACH_UM} {args.tap_cells}".encode())
+    inputs = args.out / "inputs.sha256"
+    if args.resume and inputs.is_file() and inputs.read_text().strip() != digest.hexdigest():
+        fail(f"{args.out} holds a run on other inputs, so --resume cannot take its windows")
+    if not args.resume:
+        for path in (args.out / "done").iterdir():
+            path.unlink()
+    inputs.write_text(digest.hexdigest() + "\n")
     windows = pick_windows(args)
     classes = {}
     tasks = []
     for column, row in windows:
         box = grid.box(column, row)
         classes[window_name(column, row)] = window_class(box, macros)
-        tasks.append((column, row, box.enlarged(args.margin, args.margin), box, args.deck.resolve(),
-                      args.out.resolve(), args.timeout, args.keep_clips))
+        tasks.append((column, row, box.enlarged(args.margin, args.margin), args.deck.resolve(),
+                      args.out.resolve(), args.timeout, args.keep_clips, args.resume))
 
     # the workers inherit the layout read above, and each is held to one core
     context = multiprocessing.get_context("fork")
@@ -319,9 +345,13 @@ def main():
     problems = []
     timing = {}
     outside_stock = []
+    taken_over = []
     with context.Pool(args.jobs, initializer=start_worker, initargs=(cores, lock, taken)) as pool:
-        for done, (name, result, problem, seconds) in enumerate(pool.imap_unordered(run_window, tasks), 1):
+        for done, (name, result, problem, seconds, reused) in enumerate(
+                pool.imap_unordered(run_window, tasks), 1):
             timing[name] = seconds
+            if reused:
+                taken_over.append(name)
             if problem:
                 problems.append(f"{name}: {problem}")
                 print(f"drc-full: {name}: FAIL: {problem}", flush=True)
@@ -336,7 +366,7 @@ def main():
                 if rule not in stock:
                     outside_stock.append((name, rule, box))
             print(f"drc-full: {name} ({classes[name]}): {len(inside)} markers, {margin} in the margin, "
-                  f"{seconds:.0f} s [{done}/{len(tasks)}]", flush=True)
+                  f"{seconds:.0f} s{', earlier run' if reused else ''} [{done}/{len(tasks)}]", flush=True)
 
     with open(args.out / "markers.csv", "w", newline="") as stream:
         writer = csv.writer(stream)
@@ -365,6 +395,8 @@ def main():
     ran = len(tasks) - len(problems)
     lines.append(f"windows: {ran} of {len(tasks)} ran ({grid.columns * grid.rows} on the die); "
                  + ", ".join(f"{class_windows[name]} {name}" for name in class_names))
+    if taken_over:
+        lines.append(f"windows taken from an earlier run on the same inputs: {len(taken_over)}")
     lines.append(f"deck rules: {len(deck_rules)}; markers in the margin, counted by their own window: "
                  f"{margin_markers}")
     lines.append("")
