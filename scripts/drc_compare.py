@@ -46,8 +46,6 @@ def read_violations(path, die, windows):
         column = min(max(int((left + right) / 2 // pitch_x), 0), columns - 1)
         row = min(max(int((bottom + top) / 2 // pitch_y), 0), rows - 1)
         name = f"x{column}y{row}"
-        if name not in windows:
-            fail(f"{path}:{number}: a marker of {fields[0]} lies in {name}, which is not among the clips")
         counts[(name, fields[0])] += 1
     return counts
 
@@ -77,12 +75,20 @@ def main():
             fail(f"no file {path}")
     windows = read_clip_windows(args.clips)
     sampled = read_violations(args.violations, args.die, windows)
+    # A sampled marker that overlaps a clip's window with its centre in an
+    # unsampled neighbour is listed by the sampled run but owned by that
+    # neighbour here, so it is counted apart.
+    strays = collections.Counter()
+    for key in [key for key in sampled if key[0] not in windows]:
+        strays[key[1]] += sampled.pop(key)
     whole = read_markers(args.markers, windows)
     ran = {window for window, _ in whole}
-    if ran != windows:
+    if not ran >= windows:
         fail(f"{len(windows - ran)} of the {len(windows)} windows have no markers in {args.markers}")
 
     print(f"drc-compare: {len(windows)} windows")
+    print(f"drc-compare: {sum(strays.values())} sampled markers have their centres outside the clips' "
+          f"windows: " + ", ".join(f"{rule} {count}" for rule, count in strays.most_common()))
     print("rule\tsampled\twhole-die\tdifference")
     rules = sorted({rule for _, rule in sampled} | {rule for _, rule in whole})
     for rule in rules:
