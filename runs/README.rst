@@ -162,3 +162,4 @@ Records
 * `Timing of a scan_en change <scan_enable.rst>`_
 * `Bench timing of the extra runs <bench_timing.rst>`_
 * `ECO 1 on the released layout <eco1.rst>`_
+* `Design rules over every window of the ECO 1 layout <drc_full.rst>`_
