@@ -17,8 +17,8 @@ layout.
 
 .. code-block:: sh
 
-   make drc-full THREADS=2 DRC_JOBS=2 DRC_GDS=/work/main/build/attn_tile-eco1/7_final.gds DRC_DIR=build/drc_full_eco1
-   make drc-full THREADS=13 DRC_JOBS=13 DRC_GDS=/work/main/build/attn_tile-eco1/7_final.gds DRC_DIR=build/drc_full_eco1 DRC_OPTIONS=--resume
+   make drc-full THREADS=2 DRC_JOBS=2 DRC_GDS=build/attn_tile-eco1/7_final.gds DRC_DIR=build/drc_full_eco1
+   make drc-full THREADS=13 DRC_JOBS=13 DRC_GDS=build/attn_tile-eco1/7_final.gds DRC_DIR=build/drc_full_eco1 DRC_OPTIONS=--resume
 
 The first command ran 123 windows with two jobs while a whole sign-off run
 held the machine, and was stopped. The second took those 123 over and ran the
@@ -243,10 +243,11 @@ holds its centre.
 Checks of the checks
 --------------------
 
-``make drc-full-faults`` on the ECO 1 GDS failed as expected in each of its
-five cases: an M2 rectangle added 10 nm from a wire in window x22y3 (M2.S.1),
-the stock list without M1.S.2, a deck that writes no report, a missing deck
-and a missing GDS. ``drc_compare.py`` reported ``DRC COMPARE DIFFER`` on a
+``make drc-full-faults`` on the ECO 1 GDS, with the scripts of commit
+01572e7, failed as expected in each of its five cases (116 s): an M2
+rectangle added 10 nm from a wire in window x22y3 (M2.S.1), the stock list
+without M1.S.2, a deck that writes no report, a missing deck and a missing
+GDS. ``drc_compare.py`` reported ``DRC COMPARE DIFFER`` on a
 copy of ``violations.txt`` with its last line taken out.
 
 Not judged
