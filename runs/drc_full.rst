@@ -267,3 +267,15 @@ Not judged
 * The deck's grid section is switched off by the deck itself.
 * ``make eco-drc-full`` was not run. The run named the ECO GDS with
   ``DRC_GDS`` instead.
+
+Stock list with GATE.S.1
+------------------------
+
+GATE.S.1 is counted as a stock rule by sign-off's own draws with ``--seed 2``
+and ``--seed 3`` on release 1.0's layout (*Other draws of the sampled
+checks*), at the same kind of one-site fillers, so it was added to the stock
+list with that source. The run was judged again from the same 703 window
+reports (``make drc-full DRC_GDS=build/attn_tile-eco1/7_final.gds
+DRC_OPTIONS=--resume``): DRC FULL PASS, 507,733 markers, all in the 16 stock
+rules. The 77 GATE.S.1 markers at the seven fillers of windows x2y8 and x3y3
+stand with that cause, and the flow was not changed for them.
