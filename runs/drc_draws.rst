@@ -47,7 +47,7 @@ on a copy of the GDS with one extra M9 square gave the same 141 windows.
 The sign-off check itself passes on every draw that was completed, so no
 pending row stands for it. Every window of the ECO layout is checked instead
 by the project's own run of the same deck over all 703 windows
-(*The design rule deck over every window*, runs/drc_full.rst).
+(*Design rules over every window of the ECO 1 layout*).
 
 What was not done: the probes read only the clips, not the sign-off command's
 code, so the weights above are inferred from 42 draws. The probes were made on
