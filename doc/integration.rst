@@ -348,6 +348,13 @@ chain inverts when its flops and the inverters on its way are odd in number.
      - 896 each
      - true
 
+In release 1.1 the ECO's 32 ``PERF_SKIPS`` registers are spliced into chain 0,
+which then holds 927 flops and still inverts, and the other chains are
+unchanged. Its table is ``build/attn_tile-eco1/scan_chains.csv``, and its
+views, port slacks (``build/attn_tile-eco1/reports/interfaces.csv``) and
+manifest are written into ``build/attn_tile-eco1/`` by ``make eco-signoff``.
+The register map of release 1.1 is in the interface specification.
+
 The chain table is ``build/attn_tile/scan_chains.csv``, and ``make
 check-scan`` writes the length and polarity of each chain. Both change with the
 layout, so the chip's test program takes them from the release build. ``make
