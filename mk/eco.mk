@@ -103,7 +103,8 @@ eco-route: $(ECO_BUILD)/6_eco.odb
 eco: $(ECO_BUILD)/7_final.odb
 
 # Hand-off views, sign-off and the own checks of the ECO layout, by the
-# released flow's targets in the ECO's folder.
+# released flow's targets in the ECO's folder. The design rule deck also runs
+# over every window of the ECO layout, since sign-off's draws leave some out.
 ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_BUILD)/7_final.odb BUILD=$(ECO_BUILD) NETLIST=$(ECO_NETLIST) \
     RTL_FILES="$(ECO_RTL_FILES)" SIGNOFF_CONFIG=signoff/$(ECO_NAME).toml \
     SIGNOFF_RECORD="runs/signoff.csv build/signoff/$(ECO_NAME)/report.json" \
@@ -125,6 +126,7 @@ eco-signoff: eco-handoff
 	$(ECO_MAKE) interfaces INTERFACES_SPEF=$(ECO_BUILD)/coupling/switching.spef \
 	    INTERFACES_CSV=$(ECO_BUILD)/reports/interfaces_bus.csv || status=1; \
 	$(ECO_MAKE) ir IR_POWER=build/signoff/$(ECO_NAME)/power/instances.tsv || status=1; \
+	$(ECO_MAKE) drc-full || status=1; \
 	$(ECO_MAKE) -o handoff manifest || status=1; \
 	exit $$status
 
