@@ -10,15 +10,19 @@ specification (*Llanidloes-ATTN interface*), and the clocks, resets and scan
 chains in the specification (*Llanidloes-ATTN attention tile*). This document
 gives what the chip needs to place, connect, time and test the macro.
 
-Figures come from the release run of commit 5475024 (``make signoff`` with
-the release bars, a clean clone, release 1.0) unless a table names another
-source. The port slacks are the output of ``make interfaces`` in that run.
+The hand-off is release 1.1, which is release 1.0's layout with ECO 1. Figures
+come from the release run of commit 02dd5d9 (``make signoff`` with the release
+bars, a clean clone) on release 1.1's layout, unless a table names another
+source. The port slacks are the output of ``make interfaces`` on that layout
+in that run. Where release 1.0 differs, its figure is given as well.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/attn_tile/handoff/``. ``make
-manifest`` then writes ``manifest.rst`` in the same folder, which lists every
+``make eco-signoff`` writes release 1.1's views into
+``build/attn_tile-eco1/handoff/``, and ``make handoff`` writes release 1.0's
+into ``build/attn_tile/handoff/``. ``make manifest`` then writes
+``manifest.rst`` in the same folder, which lists every
 view and the sign-off record (``runs/signoff.csv`` and the run's
 ``report.json``) with its size in bytes and its SHA-256. That list is the
 reference for what a release delivers, and it is not written if a view is
@@ -94,7 +98,7 @@ and its minimum is 0. At an input, the budget is the latest time after that
 arrival at which the chip's data reaches the port. At an output, it is the
 time that the chip's own path takes after the port. The mean arrival of
 ``clk`` at the registers is 275.2 ps after the ``clk`` pin at SS and 158.4 ps
-at FF, and that of ``clk_ctl`` 271.3 ps and 156.2 ps (sign-off clock arrival
+at FF, and that of ``clk_ctl`` 271.8 ps and 156.5 ps (sign-off clock arrival
 figures). The budgets are those of the functional constraints.
 
 Each slack is the worst over the paths from the interface's inputs and to its
@@ -104,7 +108,7 @@ same layout with the chip's bus switching on the reserved tracks (``make
 interfaces INTERFACES_SPEF=build/attn_tile/coupling/switching.spef``). A pair
 of figures is given as inputs, outputs.
 
-.. list-table:: Slack at the ports, functional mode
+.. list-table:: Slack at the ports, functional mode, release 1.1
    :header-rows: 1
 
    * - interface
@@ -118,86 +122,92 @@ of figures is given as inputs, outputs.
      - west, M6
      - ``clk``
      - 375
-     - +16.5, +46.0
+     - +16.3, +40.4
      - +5.4, +20.7
-     - +20.8, +96.7
+     - +20.2, +96.6
    * - ``kv_``
      - north, M5
      - ``clk``
      - 415
-     - +22.1, +54.2
-     - +18.3, +50.3
-     - +22.6, +88.1
+     - +22.0, +53.3
+     - +18.3, +49.4
+     - +22.6, +90.9
    * - ``desc_``
      - north, M5
      - ``clk``
      - 415
-     - +46.7, +55.4
-     - +41.8, +52.4
-     - +18.6, +80.4
+     - +46.5, +55.5
+     - +41.8, +52.3
+     - +18.7, +83.2
    * - ``fetch_``
      - north, M5
      - ``clk``
      - 415
-     - +52.3, +46.5
-     - +48.1, +39.1
-     - +58.8, +55.4
+     - +52.2, +46.6
+     - +48.1, +31.9
+     - +58.9, +55.3
    * - ``part_``
      - east, M4 and M6
      - ``clk``
      - 330
-     - +37.4, +104.8
+     - +37.3, +104.9
      - +18.8, +62.0
-     - +43.8, +46.6
+     - +43.9, +46.5
    * - ``s_axi_``
      - west, M4
      - ``clk_ctl``
      - 665
-     - +424.1, +498.2
-     - +424.0, +501.2
-     - +12.2, +58.8
+     - +220.9, +479.0
+     - +205.9, +482.3
+     - +12.2, +59.0
    * - ``rst_n``
      - south, M5
      - ``clk``
      - 415
-     - +138.6
+     - +138.5
      - +138.1
-     - +30.6
+     - +30.7
    * - ``ctl_rst_n``
      - south, M5
      - ``clk_ctl``
      - 665
-     - +763.2
+     - +762.6
      - +764.9
-     - +20.6
+     - +20.9
    * - ``ctl_phase``
      - south, M5
      - ``clk``
      - 415
-     - +130.4
+     - +130.3
      - +129.7
-     - +39.3
+     - +39.4
    * - ``scan_in``, ``scan_out``
      - south, M5
      - ``clk``
      - 415
-     - +124.3, +121.3
-     - +124.0, +112.1
-     - +25.2, +43.0
+     - +124.2, +121.4
+     - +124.0, +112.0
+     - +25.2, +42.8
    * - paths launched by ``clk_ctl``
      - 
      - ``clk_ctl``
      - 
-     - +63.0
-     - +34.7
+     - +61.6
+     - +33.2
      - +12.2
    * - paths captured by ``clk_ctl``
      - 
      - ``clk_ctl``
      - 
      - +153.6
-     - +154.6
+     - +154.7
      - +12.2
+
+Release 1.0 differs only at ``s_axi_`` and ``clk_ctl``: setup at SS +424.1 ps
+at the AXI inputs and +498.2 ps at its outputs, and +63.0 ps on paths
+launched by ``clk_ctl``, since ECO 1's read multiplexer lies on the AXI read
+path. Every other figure of release 1.0 is within 8 ps of the table's
+(``runs/release_1_0.rst``).
 
 The ``clk_ctl`` rows include the AXI port and the crossings with ``clk``. The
 worst path launched by ``clk_ctl`` ends at ``q_ready``, and the worst hold
@@ -205,19 +215,21 @@ path of both rows runs from the AXI port into ``u_regs.margin[23]``, which is
 the least hold slack at any port. The worst input
 path of ``q_`` ends at ``u_q_buffer.macro_write_data[225]``, which is also the
 worst setup path of the whole tile with the bus switching.
-``build/attn_tile/reports/interfaces.csv`` gives the endpoint of every row.
+``build/attn_tile-eco1/reports/interfaces.csv`` gives the endpoint of every row.
 
 ``scan_en`` is held at 0 by the functional constraints and at 1 by the shift
 constraints, so no path from it is timed in either mode, and the timing
 models have no arc at it. The chip must treat it as a static mode signal.
+A change between shift cycles is timed by the project's own run (Scan).
 
 The figures above are the router's timer on the flow's own extraction. The
 sign-off command extracts the layout again and chooses its own reference
 register for the port budgets, and on the port paths that its report names it
-finds more slack, by 3.8 ps at the input and by 17 to 26 ps at the outputs.
+finds more slack, by 3.1 ps at the input and by 17.7 to 32.3 ps at the
+outputs.
 The figures of this document are therefore the lower ones.
 
-.. list-table:: Port paths in both reports, release run
+.. list-table:: Port paths in both reports, release 1.1
    :header-rows: 1
 
    * - path
@@ -226,19 +238,73 @@ The figures of this document are therefore the lower ones.
      - sign-off
    * - ``q_valid`` to ``u_q_buffer.macro_write_data[225]``
      - setup at SS
-     - +16.5 ps
-     - +20.3 ps
+     - +16.3 ps
+     - +19.4 ps
    * - ``u_q_buffer.row[0]`` to ``q_ready``
      - setup at SS
-     - +46.0 ps
-     - +71.9 ps
+     - +40.4 ps
+     - +72.7 ps
    * - ``u_partial.magnitude[0][24]`` to ``scan_out[15]``
      - hold at FF
-     - +43.0 ps
-     - +60.2 ps
+     - +42.8 ps
+     - +60.5 ps
 
 No worst port path of either mode passes through an SRAM, so none of these
 figures rests on the SRAMs' typical-only views.
+
+Registers
+---------
+
+The AXI4-Lite registers are given bit by bit in the interface specification
+(*Llanidloes-ATTN interface*, Registers). Release 1.1's map is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x41540120
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+   * - 0x008
+     - ``SHIFT``
+     - RW
+     - 0
+   * - 0x00C
+     - ``MARGIN``
+     - RW
+     - 0
+   * - 0x010
+     - ``STATUS``
+     - RO, W1C
+     - 0
+   * - 0x014
+     - ``PERF_READS``
+     - RO
+     - 0
+   * - 0x018
+     - ``PERF_WINDOW``
+     - RO
+     - 0
+   * - 0x01C
+     - ``PERF_CLEAR``
+     - WO
+     - 
+   * - 0x020
+     - ``PERF_SKIPS``
+     - RO
+     - 0
+
+Software tells the releases apart by ``ID`` bits 15:8, which read 1 in
+release 1.1 and 0 in release 1.0 (0x41540020). Release 1.0 answers 0x020 as
+an unmapped address, with SLVERR and read data 0.
 
 Clocks
 ------
@@ -260,13 +326,13 @@ which runs on the same divided clock.
    * - ``clk``
      - 833 ps
      - 25 ps, 8 ps
-     - 28,534
-     - 289.4 to 329.0 ps, mean 303.8 ps
+     - 28,566 (28,534 in release 1.0)
+     - 289.5 to 329.0 ps, mean 303.9 ps
    * - ``clk_ctl``
      - 1,666 ps, edges 1, 2 and 5 of ``clk``
      - 25 ps, 8 ps
      - 126
-     - 291.1 to 305.5 ps, mean 298.0 ps
+     - 291.9 to 306.5 ps, mean 298.8 ps
    * - ``clk`` in shift mode
      - 10,000 ps
      - 25 ps, 8 ps
@@ -274,7 +340,8 @@ which runs on the same divided clock.
      - as in functional mode
 
 The insertion delays are late arrivals on the final SPEF (``make check-clock``
-in the release run). The clock pins of the 17 SRAMs are reached about 94 ps
+in the release run). ECO 1's 32 registers hang on seven leaves of the
+released tree, so release 1.0's figures differ by less than 1 ps. The clock pins of the 17 SRAMs are reached about 94 ps
 earlier than the registers on purpose, for the SRAMs' hold time. Cell and wire
 delays carry 5% of on-chip variation, and the SRAMs' cells 10%.
 
@@ -335,30 +402,33 @@ are 32 chains from ``scan_in[i]`` to ``scan_out[i]``, stitched by location
 after the clock tree so that the neighbours in a chain share a clock leaf. A
 chain inverts when its flops and the inverters on its way are odd in number.
 
-.. list-table:: Scan chains of the final layout, release run
+.. list-table:: Scan chains of release 1.1's layout, release run
    :header-rows: 1
 
    * - chains
      - flops
      - polarity
-   * - 0, 2, 5, 8, 10, 13, 16, 18, 21, 24, 26, 29
+   * - 0
+     - 927
+     - inverting
+   * - 2, 5, 8, 10, 13, 16, 18, 21, 24, 26, 29
      - 895 each
      - inverting
    * - the other 20
      - 896 each
      - true
 
-In release 1.1 the ECO's 32 ``PERF_SKIPS`` registers are spliced into chain 0,
-which then holds 927 flops and still inverts, and the other chains are
-unchanged. Its table is ``build/attn_tile-eco1/scan_chains.csv``, and its
-views, port slacks (``build/attn_tile-eco1/reports/interfaces.csv``) and
-manifest are written into ``build/attn_tile-eco1/`` by ``make eco-signoff``.
-The register map of release 1.1 is in the interface specification.
+ECO 1 spliced its 32 ``PERF_SKIPS`` registers into chain 0 after
+``u_q_buffer.pair_sum[4][16]``, its member nearest to them, so that chain
+grew from 895 flops in release 1.0 to 927 and still inverts. The other chains
+are those of release 1.0. A full load therefore takes 927 shift cycles in
+release 1.1 and 896 in release 1.0.
 
-The chain table is ``build/attn_tile/scan_chains.csv``, and ``make
+The chain table is ``build/attn_tile-eco1/scan_chains.csv``
+(``build/attn_tile/scan_chains.csv`` for release 1.0), and ``make
 check-scan`` writes the length and polarity of each chain. Both change with the
 layout, so the chip's test program takes them from the release build. ``make
-check-scan`` shifted 8,192 bits through all 32 chains of the final DEF in the
+check-scan`` shifted 8,192 bits through all 32 chains of both layouts in the
 release run.
 
 In shift mode ``scan_en`` is 1, which also opens every clock gate through its
@@ -379,13 +449,17 @@ shift together.
    * - uncertainty and variation
      - as in functional mode
    * - slack at ``scan_in``, ``scan_out``
-     - setup at SS +5,706.3 and +5,703.3 ps, hold at FF +25.2 and +43.0 ps
+     - setup at SS +5,706.2 and +5,703.4 ps, hold at FF +25.3 and +42.8 ps
        (``make interfaces``)
 
 Neither mode times a change of ``scan_en`` or the capture cycle of a scan test.
 ``make check-scan-enable`` times the change between shift cycles on its own,
 from the port to the SE pin of every scan flop and clock gate at the shift
-clock and port budget, and leaves the capture cycle untimed.
+clock and port budget. With ``scan_en`` at an input delay of 0 to 4,000 ps,
+setup at SS has +5,476.7 ps and hold at FF +46.4 ps on all
+28,856 SE pins of release 1.1 (release 1.0: +5,476.0 and +46.4 ps on 28,824),
+in the release run. The capture cycle stays untimed, because no capture clock
+is specified.
 
 Pins, routing and the reserved tracks
 -------------------------------------
@@ -471,8 +545,12 @@ What the views leave out
 
 * The SRAM cells of the GDS are empty, because the kit has no layout for them.
   Sign-off took them as their LEF pins.
-* The sign-off design rule deck ran on 141 of the die's 703 windows.
+* The sign-off design rule deck ran on 141 of the die's 703 windows. The
+  project's own run of the same deck covered all 703 windows of release
+  1.1's layout and found only the stock rules (GATE.S.1 at seven one-site
+  fill cells among them).
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no device.
 * Timing with the chip's bus is the project's own run, not part of sign-off.
-* A change of ``scan_en`` and the scan capture cycle are not timed.
+* The scan capture cycle is not timed. A change of ``scan_en`` between shift
+  cycles is timed by the project's own run only.

@@ -62,5 +62,7 @@ which fills, extracts and streams ``build/attn_tile-eco1/7_final``. The stage:
    released cell and untouched net held, and routes the repair.
 
 ``make eco-checks`` runs the released flow's own checks in the ECO's folder,
-and ``make eco-signoff`` runs sign-off under ``signoff/attn_tile-eco1.toml``
-and those checks. ``make signoff`` runs both releases.
+and ``make eco-signoff`` runs sign-off under ``signoff/attn_tile-eco1.toml``,
+those checks, the interface timing, the drop, the design rule deck over every
+window of the ECO layout and the manifest. ``make signoff`` runs both
+releases.

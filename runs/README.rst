@@ -146,6 +146,15 @@ below the table give the paths, causes and fixes.
      - 
      - 0 router violations
      - 20,463
+   * - release 1.1, clean clone, release bars (release 1.0 and ECO 1)
+     - 02dd5d9
+     - both GDS, hand-off views and manifests, whole sign-off of both configurations with the record compared: SIGNOFF PASS both; design rules over all 703 windows of the ECO GDS
+     - +19.4 (release 1.0: +20.3)
+     - 0
+     - +11.4
+     - 
+     - 0 router violations; 0 DRC markers beyond the stock rules in sign-off's draw; own run over 703 of 703 windows: 507,733 markers, all in stock rules
+     - 20,463 (release 1.0: 20,431)
 
 Records
 -------
@@ -163,3 +172,4 @@ Records
 * `Bench timing of the extra runs <bench_timing.rst>`_
 * `ECO 1 on the released layout <eco1.rst>`_
 * `Design rules over every window of the ECO 1 layout <drc_full.rst>`_
+* `Release 1.1 <release_1_1.rst>`_
