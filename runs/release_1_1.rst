@@ -20,7 +20,8 @@ every own check passed on both layouts, and make exited 0 after 12,145 s
 ECO 1's about 4,410 s and the design rule run over every window 2,650 s. The
 largest process held 18 GB. The continuous-integration run of the same commit
 ran beside the last stage, the design rule run, and nothing else ran beside
-the rest. ``signoff/pending`` was empty, as the release bars require.
+the rest, and passed (``.ci/run`` with an empty ``HOME`` in a clean clone,
+1,205 s). ``signoff/pending`` was empty, as the release bars require.
 
 Release 1.0's part of the run gave the same figures as release 1.0's own
 release run (``release_1_0.rst``), and ECO 1's part the same as the whole
@@ -318,7 +319,11 @@ Not checked
   need 2^32 skipped descriptors, and bits 13 to 31 are never set in the
   bench.
 * The 18 extra bench runs of the ECO configuration's ``[[extra_bench]]`` are
-  counted by coverage and the mutants, not run by its bench check.
+  not run at a release. After the release run, ``signoff run
+  signoff/attn_tile-eco1.toml --only coverage --out
+  build/attn_tile-eco1/extra_cov -j 4`` on the same build, without the
+  release bars, ran all 18, and each printed BENCH PASS (coverage 100% of
+  1,127 lines and 435 branches).
 * The scan capture cycle is not timed, because no capture clock is specified.
 * The SRAMs have typical-only Liberty views, so their paths, their power and
   the static drop are estimates.
