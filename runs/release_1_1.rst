@@ -110,7 +110,8 @@ ECO 1, ``signoff/attn_tile-eco1.toml``:
 
 The lines of the checks that were not applicable (antenna, rebuilt and levels
 in both, frozen and faults in release 1.0, faults in ECO 1) are left out
-above. The goals and the frozen figures of ECO 1:
+above. The goals and frozen items of ECO 1's report, and the frozen check's
+figures as ``report.json`` gives them:
 
 .. code-block:: text
 
@@ -119,8 +120,11 @@ above. The goals and the frozen figures of ECO 1:
    goals: cells_added: 261 (at most 281)
    goals: nets_rerouted: 384 (at most 435)
    goals: ir_drop_pct: 0.45886 (at most 1)
-   frozen: placement, pins, pin_order, outline: 0 changes each
-   frozen: cells_added 261, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 384
+   frozen: placement: 0 changes
+   frozen: pins: 0 changes
+   frozen: pin_order: 0 changes
+   frozen: outline: 0 changes
+   "cells_added": 261, "cells_removed": 0, "cells_resized": 0, "cells_moved": 0, "nets_rerouted": 384
 
 In ECO 1's mutant check 30 of 30 mutants were caught and 17 of 20 control
 mutants. Control mutants 102 and 104 survive as in release 1.0, and 105
