@@ -237,3 +237,4 @@ include mk/release.mk
 include mk/ir.mk
 include mk/eco.mk
 include mk/drc.mk
+include mk/formal.mk
