@@ -238,3 +238,4 @@ include mk/ir.mk
 include mk/eco.mk
 include mk/drc.mk
 include mk/formal.mk
+include mk/activity.mk

@@ -254,7 +254,7 @@ checks: check-floorplan check-cells check-xprop check-scan check-scan-enable che
 
 check-faults: check-floorplan-faults check-cells-faults check-xprop-faults check-scan-faults check-scan-enable-faults \
     check-clock-faults check-equiv-faults check-contracts-faults check-coupling-faults check-views-faults \
-    check-manifest-faults check-interfaces-faults check-ir-faults
+    check-manifest-faults check-interfaces-faults check-ir-faults check-activity-faults
 
 .PHONY: checks check-faults check-floorplan check-floorplan-faults check-cells check-cells-faults check-xprop \
     check-xprop-faults check-scan check-scan-faults check-scan-enable check-scan-enable-faults check-clock \

@@ -1,0 +1,3 @@
+# input: lane
+# expect: activity: the simulation failed
+s/\.value(drain_data)/.value(drain_datum)/

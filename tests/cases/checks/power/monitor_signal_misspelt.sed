@@ -1,0 +1,3 @@
+# input: monitor
+# expect: activity: the simulation failed
+s/\.value(drain)/.value(drains)/
