@@ -88,11 +88,12 @@ $(NETLIST): $(STAMPS)/synth.sha256
 #              shift paths are timed and repaired too
 #   SHIFT_SDC  shift constraints
 #   BUILD      the design's build folder
+#   PNR_SETTINGS  a build's own settings, such as PORT_BUFFER_FAST
 # and the kit's lists above.
 PNR_ENV = PYTHON_EXE=$(PYTHON_EXE) DESIGN=$(DESIGN) BUILD=$(BUILD) NETLIST=$(NETLIST) SDC=$(FUNC_SDC) SCAN_EN_FREE=1 \
     SHIFT_SDC=$(SHIFT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
     CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" \
-    FAST_LIBS="$(FAST_LIBS)" DONT_USE="$(DONT_USE)" THREADS=$(THREADS)
+    FAST_LIBS="$(FAST_LIBS)" DONT_USE="$(DONT_USE)" THREADS=$(THREADS)$(if $(PNR_SETTINGS), $(PNR_SETTINGS))
 
 # scripts that each stage reads, beside flow/<stage>.tcl
 FLOW_COMMON := flow/settings.tcl flow/lib.tcl
@@ -151,9 +152,12 @@ EARLY_DB ?= $(BUILD)/4_place.def
 
 # The project's own checks run after the command whatever its verdict, and
 # the target fails if either fails. The interface timing report and the
-# manifest of the views, with the run's report, come last. Release 1.0 is
-# signed off first, then ECO 1 on its layout, one run at a time.
-signoff: final handoff
+# manifest of the views, with the run's report, come last. make signoff signs
+# off release 1.2, the hand-off (mk/lp.mk). Releases 1.0 and 1.1 keep their
+# own targets, signoff-1.0 and eco-signoff, one run at a time.
+signoff: lp-signoff
+
+signoff-1.0: final handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) checks CHECK_DEF=$(BUILD)/7_final.def CLOCK_DEF=$(BUILD)/7_final.def CLOCK_SPEF=$(BUILD)/7_final.spef \
@@ -163,7 +167,6 @@ signoff: final handoff
 	    INTERFACES_CSV=$(BUILD)/reports/interfaces_bus.csv || status=1; \
 	$(MAKE) ir || status=1; \
 	$(MAKE) -o handoff manifest || status=1; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 early: $(EARLY_DB)
@@ -227,7 +230,7 @@ clean:
 FORCE:
 
 
-.PHONY: handoff synth floorplan scan_replace slice_place place cts route final signoff early ci equiv clean FORCE
+.PHONY: handoff synth floorplan scan_replace slice_place place cts route final signoff signoff-1.0 early ci equiv clean FORCE
 synth: $(NETLIST)
 
 include tools/checks.mk
@@ -236,6 +239,7 @@ include mk/coupling.mk
 include mk/release.mk
 include mk/ir.mk
 include mk/eco.mk
+include mk/lp.mk
 include mk/drc.mk
 include mk/formal.mk
 include mk/activity.mk

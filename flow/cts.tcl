@@ -218,6 +218,48 @@ foreach pin $sram_pins {
         [get_property [get_pins $name] arrival_max_rise] [get_property [get_pins $name] slew_max_rise] $mean]
 }
 
+# Port buffers and clock gates that miss setup at the slow corner, with the
+# tree in place, take the faster cells that the build names, if any. The
+# repair can't resize either, since the port buffers are held and clock gates
+# are left out of its cells, and a port that feeds a gate's enable meets the
+# gate's early clock.
+proc take_faster_cell {block pattern pin cell} {
+    set master [[ord::get_db] findMaster $cell]
+    set count 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match $pattern $name]} {
+            continue
+        }
+        set slack [get_property [get_pins $name/$pin] slack_max]
+        if {$slack >= 0} {
+            continue
+        }
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster $master
+        $inst setDoNotTouch $held
+        puts [format "cts: %s at %.1f ps takes %s" $name $slack $cell]
+        incr count
+    }
+    return $count
+}
+
+if {[info exists ::env(PORT_BUFFER_FAST)] || [info exists ::env(CLOCK_GATE_FAST)]} {
+    set_case_analysis 0 [get_ports scan_en]
+    set resized 0
+    if {[info exists ::env(PORT_BUFFER_FAST)]} {
+        incr resized [take_faster_cell $block port_buffer_* Y $::env(PORT_BUFFER_FAST)]
+    }
+    if {[info exists ::env(CLOCK_GATE_FAST)]} {
+        incr resized [take_faster_cell $block *.u_cell ENA $::env(CLOCK_GATE_FAST)]
+    }
+    unset_case_analysis [get_ports scan_en]
+    detailed_placement
+    estimate_parasitics -placement
+    puts "cts: $resized port buffers and clock gates resized"
+}
+
 # timing repair
 set hold_margin 10
 repair_setup_and_hold $block $hold_margin

@@ -20,7 +20,7 @@ set columns {
               stage_valid stage_first stage_rank* product aligned lane_sum}}
     {0.42 pv {v_operand key_* rank p_operand shift_operand product_negative product
               update_* accumulator}}
-    {0.74 pv {drain_load drain_index drain drain_data}}
+    {0.74 pv {drain_load drain_index output_load drain drain_data}}
 }
 
 # lane registers by lane, column and bus
@@ -39,11 +39,13 @@ foreach inst [$block getInsts] {
         set bit 0
     }
     set place {}
+    set last_column 0
     for {set column 0} {$column < [llength $columns]} {incr column} {
         lassign [lindex $columns $column] share column_unit patterns
         if {$column_unit ne $unit} {
             continue
         }
+        set last_column $column
         for {set order 0} {$order < [llength $patterns]} {incr order} {
             if {[string match [lindex $patterns $order] $bus]} {
                 set place [list $column $order]
@@ -57,7 +59,7 @@ foreach inst [$block getInsts] {
     if {![llength $place]} {
         # a bus that the table does not name goes to the south end of its
         # unit's last column
-        set place [list $column 999]
+        set place [list $last_column 999]
         dict set unlisted $unit.$bus 1
     }
     dict lappend registers $lane [list {*}$place $bus $bit $inst $unit]

@@ -1,0 +1,60 @@
+include = "signoff/attn_tile.limits.toml"
+design = "build/attn_tile-lp/design.json"
+
+[files]
+synth = "build/attn_tile-lp/synth/attn_tile.v"
+def = "build/attn_tile-lp/7_final.def"
+gds = "build/attn_tile-lp/7_final.gds"
+
+# Release 1.2 takes the place of release 1.1 in the chip, so its outline, pins
+# and pin order are those of release 1.1's final layout. The cells are placed
+# again from synthesis.
+[frozen]
+start = "build/attn_tile-eco1/7_final.def"
+keep = ["pins", "pin_order", "outline"]
+
+# Logic power on the workload, at least 10% under release 1.1's 79.309 mW
+# (206.309 mW less 127.000 mW of SRAMs in its sign-off run), and the total no
+# higher than release 1.1's.
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 71.37
+
+[[goal]]
+figure = "power_mw"
+max = 206.30
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# the kit's SRAM models OR writes or are empty, so the project's own are used
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after the first placement"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[62]", "desc_data[63]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "descriptor bits 63:62 are ignored, and register addresses are word aligned, as the interface specification states"
+
+# The tile's share of the 2.5% of drop per rail, fed over its M9 pins. The
+# chip's bumps and grid down to those pins take the rest.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.0
