@@ -172,15 +172,24 @@ signoff-1.0: final handoff
 early: $(EARLY_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DB) --out $(BUILD)/early
 
-# continuous integration: the RTL checks, the flow through detailed routing,
-# the early constraint check on the placed design, the project's own checks
-# and equivalence of the routed netlist, then ECO 1 through its detailed
-# routing, with its sources' lock, design and bench checks
-ci: route
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_rtl
-	$(MAKE) early
-	$(MAKE) check-floorplan check-cells check-scan CHECK_DEF=$(BUILD)/6_route.def
-	$(MAKE) check-xprop check-contracts
+# Continuous integration, in two halves that run side by side under make -j 2.
+# Release 1.2, the hand-off, gets the RTL checks with mutants and coverage,
+# the flow through detailed routing, the early constraint check on the placed
+# design, the project's own checks, the counter proof and equivalence of the
+# routed netlist. Releases 1.0 and 1.1 are routed, ECO 1 on release 1.0's
+# layout, with the lock, design and bench checks of ECO 1's sources and
+# equivalence of both routed netlists.
+ci: ci-release ci-earlier
+
+ci-release: lp-route
+	signoff run signoff/$(LP_NAME).toml --only lock,design,bench,coverage,mutants -j 6 --out $(LP_BUILD)/ci_rtl
+	$(LP_MAKE) early
+	$(LP_MAKE) check-floorplan check-cells check-scan CHECK_DEF=$(LP_BUILD)/6_route.def
+	$(LP_MAKE) check-xprop check-contracts
+	$(MAKE) check-perf-skips check-perf-skips-faults FORMAL_TREE=$(LP_TREE) FORMAL_DIR=$(LP_BUILD)/formal
+	$(LP_MAKE) equiv
+
+ci-earlier: route
 	$(MAKE) equiv
 	$(MAKE) eco-route
 	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench --out $(ECO_BUILD)/ci_rtl
@@ -230,7 +239,7 @@ clean:
 FORCE:
 
 
-.PHONY: handoff synth floorplan scan_replace slice_place place cts route final signoff signoff-1.0 early ci equiv clean FORCE
+.PHONY: handoff synth floorplan scan_replace slice_place place cts route final signoff signoff-1.0 early ci ci-release ci-earlier equiv clean FORCE
 synth: $(NETLIST)
 
 include tools/checks.mk
@@ -243,3 +252,4 @@ include mk/lp.mk
 include mk/drc.mk
 include mk/formal.mk
 include mk/activity.mk
+include mk/power.mk

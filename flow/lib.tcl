@@ -1,5 +1,6 @@
 # The kit's files come from the make flow's lists. Liberty is read from plain
-# copies under build/, made once per build tree.
+# copies under build/, made once per build tree. Each run writes its copy under
+# a name of its own and renames it, since runs can go side by side.
 set platform $::env(PLATFORM_DIR)
 set kit_cache [file join [file dirname $::env(BUILD)] kit]
 file mkdir $kit_cache
@@ -12,11 +13,12 @@ proc kit_liberty {source} {
     if {![file exists $copy] || [file mtime $copy] < [file mtime $source]} {
         set in [open $source rb]
         zlib push gunzip $in
-        set out [open $copy.part wb]
+        set part $copy.[pid].part
+        set out [open $part wb]
         fcopy $in $out
         close $in
         close $out
-        file rename -force $copy.part $copy
+        file rename -force $part $copy
     }
     return $copy
 }
