@@ -159,8 +159,10 @@ findings concern what surrounds it.
        so the wrap and the upper bits are never exercised.
      - low
      - None in this release. The bench carries the count past 2^12 with 4,096
-       fully masked blocks.
-     - not covered: listed in the bench's limits
+       fully masked blocks. Release 1.2 adds a proof of the counter.
+     - ``make check-perf-skips``: reset, clear, count, wrap from 2^32 - 1 to
+       0 and hold proved by induction on ``tile_sched``; the proof fails on a
+       counter that saturates (``make check-perf-skips-faults``)
    * - E3
      - The register table, the ``PERF_CLEAR`` row and the scan chain table
        still described release 1.0.
@@ -183,3 +185,58 @@ findings concern what surrounds it.
      - The whole ECO netlist is also proved against the patched RTL.
      - sign-off checks ``equiv`` and ``rtl`` on the ECO layout: pass; CI's
        equivalence of the ECO's routed netlist with the patched RTL
+
+Review of release 1.2
+---------------------
+
+The power recovery of release 1.2 was reviewed from the requirements, the
+job's description and the released repository before any change. Each
+finding was fixed in the job before the work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The bench checks ``ID`` against version 1 in every run, so an RTL
+       change that reads version 2 fails all twelve runs, the workload among
+       them, and power can't be measured.
+     - high
+     - A bench patch after release 1.1's two sets ``ID_VALUE`` to version 2
+       and changes nothing else.
+     - ``lp/04-bench-version-2.patch``; release 1.2's bench: 12 of 12 pass
+   * - P2
+     - Under the release bars a listed goal still fails, so a missed power
+       target and SIGNOFF PASS can't both hold.
+     - high
+     - A missed target after three attempts ends the release run failing on
+       the power goal alone, and release 1.1 stays the signed-off hand-off.
+     - the power goal in release 1.2's configuration
+   * - P3
+     - Downsizing by sign-off's slack spends margin that only the bus coupling
+       case sees (``q_`` input +16.3 ps quiet, +5.4 ps switching), and
+       threshold swaps gain about 0.3 mW at the typical corner.
+     - medium
+     - Slack for sizing is the worst of sign-off's and the coupling cases,
+       with a floor, and threshold swaps are weighed by the leakage line.
+     - runs/power.rst (no sizing measure was taken)
+   * - P4
+     - Judging ideas at placement misses the clock tree and the 3,672 hold
+       buffers, which are the classes that the measures attack.
+     - medium
+     - Ideas are judged on the routed layout with the flow's own power
+       estimate on the workload's activity.
+     - ``make power``; runs/power.rst
+   * - P5
+     - The bench has the twelve runs that the design check allows, extra
+       benches don't count at a release, and a clock gate's enable stuck open
+       changes no output, so only the mutant check's proof removes it.
+     - medium
+     - New tests go into existing runs, and new gate enables are small.
+     - mutants of release 1.2: 30 of 30 and 18 of 20 caught, none of the new
+       gates among the survivors

@@ -232,7 +232,10 @@ v register in cycle ``4j + 23 + c`` and meets p in cycle ``c`` of the key. K
 and V macros of a rank are therefore read in the same phase of the 4-cycle key
 period. The running max, the running sum and every PV accumulator are updated
 once per key. Each PV accumulator sits in a 4-entry rotation, so its shift and
-add may take two cycles. The contract testbench checks in every lane and every
+add may take two cycles. From release 1.2 the four accumulators of a lane stay
+in place instead, each behind a clock gate of its own that opens only in its
+rank's cycle of a key, and the update reads its rank's accumulator through a
+one-hot selector. The contract testbench checks in every lane and every
 bench run that p reaches the PV lane registers 23 cycles after the read of
 rank 0 of its key.
 
@@ -366,7 +369,10 @@ are timed at one core period, with no synchronizer and no exception.
 
 Register groups that load rarely are clock gated through ``clock_gate``: the
 query double buffer, the drain banks, the fill staging, the descriptor queue,
-and the lane pipelines while no key is in flight. Every clock gate is open
+and the lane pipelines while no key is in flight. Release 1.2 adds a gate for
+each PV accumulator, open in its rank's cycle of a key, and one for each
+lane's drain output register, open in the cycle after the drain bank or the
+drain index changes. Every clock gate is open
 while its domain's reset is active, so that a synchronous reset reaches gated
 registers.
 
