@@ -1,0 +1,2 @@
+# expect: ESTIMATE_ACTIVITY .* is missing or empty
+d

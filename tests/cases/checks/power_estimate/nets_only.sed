@@ -1,0 +1,2 @@
+# expect: the activity annotates [0-9.]*% of the pins, under
+/^   (INSTANCE /,/^   )$/d
