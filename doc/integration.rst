@@ -10,18 +10,22 @@ specification (*Llanidloes-ATTN interface*), and the clocks, resets and scan
 chains in the specification (*Llanidloes-ATTN attention tile*). This document
 gives what the chip needs to place, connect, time and test the macro.
 
-The hand-off is release 1.1, which is release 1.0's layout with ECO 1. Figures
-come from the release run of commit 02dd5d9 (``make signoff`` with the release
-bars, a clean clone) on release 1.1's layout, unless a table names another
-source. The port slacks are the output of ``make interfaces`` on that layout
-in that run. Where release 1.0 differs, its figure is given as well.
+The hand-off is release 1.2, a drop-in replacement for release 1.1 with the
+same outline, pins, pin order, SRAM places, register map and function, which
+draws less power and reads ``ID`` version 2. Figures come from the release run
+of commit e6caf3d (``make signoff`` with the release bars, a clean clone) on
+release 1.2's layout, unless a table names another source. The port slacks are
+the output of ``make interfaces`` on that layout. Release 1.1's figures are in
+its record (``runs/release_1_1.rst``) and are given here where the chip may
+need them.
 
 Hand-off views
 --------------
 
-``make eco-signoff`` writes release 1.1's views into
-``build/attn_tile-eco1/handoff/``, and ``make handoff`` writes release 1.0's
-into ``build/attn_tile/handoff/``. ``make manifest`` then writes
+``make signoff`` writes release 1.2's views into
+``build/attn_tile-lp/handoff/``, ``make eco-signoff`` release 1.1's into
+``build/attn_tile-eco1/handoff/``, and ``make handoff`` release 1.0's into
+``build/attn_tile/handoff/``. ``make manifest`` then writes
 ``manifest.rst`` in the same folder, which lists every
 view and the sign-off record (``runs/signoff.csv`` and the run's
 ``report.json``) with its size in bytes and its SHA-256. That list is the
@@ -97,18 +101,18 @@ Every port budget counts from the mean clock arrival at the tile's registers,
 and its minimum is 0. At an input, the budget is the latest time after that
 arrival at which the chip's data reaches the port. At an output, it is the
 time that the chip's own path takes after the port. The mean arrival of
-``clk`` at the registers is 275.2 ps after the ``clk`` pin at SS and 158.4 ps
-at FF, and that of ``clk_ctl`` 271.8 ps and 156.5 ps (sign-off clock arrival
+``clk`` at the registers is 286.5 ps after the ``clk`` pin at SS and 164.5 ps
+at FF, and that of ``clk_ctl`` 286.6 ps and 166.4 ps (sign-off clock arrival
 figures). The budgets are those of the functional constraints.
 
 Each slack is the worst over the paths from the interface's inputs and to its
 outputs, in functional mode with ``scan_en`` low. Setup is at SS and hold at
 FF. The first setup column times the tile's wires alone, and the second the
 same layout with the chip's bus switching on the reserved tracks (``make
-interfaces INTERFACES_SPEF=build/attn_tile/coupling/switching.spef``). A pair
+interfaces INTERFACES_SPEF=build/attn_tile-lp/coupling/switching.spef``). A pair
 of figures is given as inputs, outputs.
 
-.. list-table:: Slack at the ports, functional mode, release 1.1
+.. list-table:: Slack at the ports, functional mode, release 1.2
    :header-rows: 1
 
    * - interface
@@ -122,100 +126,96 @@ of figures is given as inputs, outputs.
      - west, M6
      - ``clk``
      - 375
-     - +16.3, +40.4
-     - +5.4, +20.7
-     - +20.2, +96.6
+     - +35.9, +28.4
+     - +32.1, +15.5
+     - +25.3, +95.8
    * - ``kv_``
      - north, M5
      - ``clk``
      - 415
-     - +22.0, +53.3
-     - +18.3, +49.4
-     - +22.6, +90.9
+     - +58.6, +45.3
+     - +52.5, +25.6
+     - +23.5, +89.5
    * - ``desc_``
      - north, M5
      - ``clk``
      - 415
-     - +46.5, +55.5
-     - +41.8, +52.3
-     - +18.7, +83.2
+     - +27.4, +30.4
+     - +20.0, +4.4
+     - +14.5, +88.6
    * - ``fetch_``
      - north, M5
      - ``clk``
      - 415
-     - +52.2, +46.6
-     - +48.1, +31.9
-     - +58.9, +55.3
+     - +125.9, +34.3
+     - +127.2, +14.0
+     - +29.8, +60.3
    * - ``part_``
      - east, M4 and M6
      - ``clk``
      - 330
-     - +37.3, +104.9
-     - +18.8, +62.0
-     - +43.9, +46.5
+     - +56.6, +81.3
+     - +49.8, +54.6
+     - +31.4, +49.9
    * - ``s_axi_``
      - west, M4
      - ``clk_ctl``
      - 665
-     - +220.9, +479.0
-     - +205.9, +482.3
-     - +12.2, +59.0
+     - +441.0, +544.6
+     - +439.7, +542.1
+     - +11.4, +60.0
    * - ``rst_n``
      - south, M5
      - ``clk``
      - 415
-     - +138.5
-     - +138.1
-     - +30.7
+     - +139.1
+     - +100.7
+     - +35.5
    * - ``ctl_rst_n``
      - south, M5
      - ``clk_ctl``
      - 665
-     - +762.6
-     - +764.9
-     - +20.9
+     - +725.1
+     - +718.8
+     - +39.7
    * - ``ctl_phase``
      - south, M5
      - ``clk``
      - 415
-     - +130.3
-     - +129.7
-     - +39.4
+     - +170.7
+     - +173.8
+     - +24.8
    * - ``scan_in``, ``scan_out``
      - south, M5
      - ``clk``
      - 415
-     - +124.2, +121.4
-     - +124.0, +112.0
-     - +25.2, +42.8
+     - +117.2, +105.6
+     - +120.3, +108.5
+     - +23.9, +44.3
    * - paths launched by ``clk_ctl``
      - 
      - ``clk_ctl``
      - 
-     - +61.6
-     - +33.2
-     - +12.2
+     - +65.4
+     - +64.6
+     - +11.4
    * - paths captured by ``clk_ctl``
      - 
      - ``clk_ctl``
      - 
-     - +153.6
-     - +154.7
-     - +12.2
+     - +324.9
+     - +318.5
+     - +11.4
 
-Release 1.0 differs only at ``s_axi_`` and ``clk_ctl``: setup at SS +424.1 ps
-at the AXI inputs and +498.2 ps at its outputs, and +63.0 ps on paths
-launched by ``clk_ctl``, since ECO 1's read multiplexer lies on the AXI read
-path. Every other figure of release 1.0 is within 8 ps of the table's
-(``runs/release_1_0.rst``).
+Release 1.2 has more setup slack than release 1.1 at most inputs, ``q_`` at
++35.9 ps against +16.3 ps among them, and less at the outputs of ``desc_``
+and ``fetch_``, whose paths with the bus switching keep +4.4 ps and +14.0 ps
+(release 1.1: +52.3 ps and +31.9 ps). Release 1.1's and 1.0's figures are in
+their records (``runs/release_1_1.rst``, ``runs/release_1_0.rst``).
 
-The ``clk_ctl`` rows include the AXI port and the crossings with ``clk``. The
-worst path launched by ``clk_ctl`` ends at ``q_ready``, and the worst hold
-path of both rows runs from the AXI port into ``u_regs.margin[23]``, which is
-the least hold slack at any port. The worst input
-path of ``q_`` ends at ``u_q_buffer.macro_write_data[225]``, which is also the
-worst setup path of the whole tile with the bus switching.
-``build/attn_tile-eco1/reports/interfaces.csv`` gives the endpoint of every row.
+The ``clk_ctl`` rows include the AXI port and the crossings with ``clk``, and
+their hold figure of +11.4 ps is the least hold slack at any port.
+``build/attn_tile-lp/reports/interfaces.csv`` gives the endpoint of every row.
 
 ``scan_en`` is held at 0 by the functional constraints and at 1 by the shift
 constraints, so no path from it is timed in either mode, and the timing
@@ -224,30 +224,11 @@ A change between shift cycles is timed by the project's own run (Scan).
 
 The figures above are the router's timer on the flow's own extraction. The
 sign-off command extracts the layout again and chooses its own reference
-register for the port budgets, and on the port paths that its report names it
-finds more slack, by 3.1 ps at the input and by 17.7 to 32.3 ps at the
-outputs.
-The figures of this document are therefore the lower ones.
-
-.. list-table:: Port paths in both reports, release 1.1
-   :header-rows: 1
-
-   * - path
-     - check
-     - ``make interfaces``
-     - sign-off
-   * - ``q_valid`` to ``u_q_buffer.macro_write_data[225]``
-     - setup at SS
-     - +16.3 ps
-     - +19.4 ps
-   * - ``u_q_buffer.row[0]`` to ``q_ready``
-     - setup at SS
-     - +40.4 ps
-     - +72.7 ps
-   * - ``u_partial.magnitude[0][24]`` to ``scan_out[15]``
-     - hold at FF
-     - +42.8 ps
-     - +60.5 ps
+register for the port budgets. In release 1.1 it found more slack on the port
+paths that its report named, by 3.1 ps at the ``q_`` input and by 17.7 to
+32.3 ps at the outputs, so the figures of this document are the lower ones.
+In release 1.2 its worst setup path of the whole tile runs from ``desc_valid``
+to the enable of the descriptor queue's clock gate, at +35.4 ps.
 
 No worst port path of either mode passes through an SRAM, so none of these
 figures rests on the SRAMs' typical-only views.
@@ -256,7 +237,7 @@ Registers
 ---------
 
 The AXI4-Lite registers are given bit by bit in the interface specification
-(*Llanidloes-ATTN interface*, Registers). Release 1.1's map is:
+(*Llanidloes-ATTN interface*, Registers). Release 1.2's map is:
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +249,7 @@ The AXI4-Lite registers are given bit by bit in the interface specification
    * - 0x000
      - ``ID``
      - RO
-     - 0x41540120
+     - 0x41540220
    * - 0x004
      - ``CTRL``
      - RW
@@ -302,8 +283,9 @@ The AXI4-Lite registers are given bit by bit in the interface specification
      - RO
      - 0
 
-Software tells the releases apart by ``ID`` bits 15:8, which read 1 in
-release 1.1 and 0 in release 1.0 (0x41540020). Release 1.0 answers 0x020 as
+Software tells the releases apart by ``ID`` bits 15:8, which read 2 in
+release 1.2, 1 in release 1.1 and 0 in release 1.0 (0x41540020). Releases 1.1
+and 1.2 have the same map otherwise. Release 1.0 answers 0x020 as
 an unmapped address, with SLVERR and read data 0.
 
 Clocks
@@ -326,13 +308,13 @@ which runs on the same divided clock.
    * - ``clk``
      - 833 ps
      - 25 ps, 8 ps
-     - 28,566 (28,534 in release 1.0)
-     - 289.5 to 329.0 ps, mean 303.9 ps
+     - 28,662
+     - 293.4 to 330.2 ps, mean 314.7 ps
    * - ``clk_ctl``
      - 1,666 ps, edges 1, 2 and 5 of ``clk``
      - 25 ps, 8 ps
      - 126
-     - 291.9 to 306.5 ps, mean 298.8 ps
+     - 313.3 to 315.7 ps, mean 314.2 ps
    * - ``clk`` in shift mode
      - 10,000 ps
      - 25 ps, 8 ps
@@ -340,9 +322,8 @@ which runs on the same divided clock.
      - as in functional mode
 
 The insertion delays are late arrivals on the final SPEF (``make check-clock``
-in the release run). ECO 1's 32 registers hang on seven leaves of the
-released tree, so release 1.0's figures differ by less than 1 ps. The clock pins of the 17 SRAMs are reached about 94 ps
-earlier than the registers on purpose, for the SRAMs' hold time. Cell and wire
+in the release run). Release 1.1's mean was 303.9 ps. The clock pins of the
+17 SRAMs are reached about 106 ps earlier than the registers on purpose, for the SRAMs' hold time. Cell and wire
 delays carry 5% of on-chip variation, and the SRAMs' cells 10%.
 
 A chip-level timing run on the netlist must create ``clk_ctl`` as the tile's
@@ -402,34 +383,28 @@ are 32 chains from ``scan_in[i]`` to ``scan_out[i]``, stitched by location
 after the clock tree so that the neighbours in a chain share a clock leaf. A
 chain inverts when its flops and the inverters on its way are odd in number.
 
-.. list-table:: Scan chains of release 1.1's layout, release run
+.. list-table:: Scan chains of release 1.2's layout, release run
    :header-rows: 1
 
    * - chains
      - flops
      - polarity
-   * - 0
-     - 927
-     - inverting
-   * - 2, 5, 8, 10, 13, 16, 18, 21, 24, 26, 29
-     - 895 each
+   * - 0, 2, 5, 8, 10, 13, 16, 18, 21, 24, 26, 29
+     - 899 each
      - inverting
    * - the other 20
-     - 896 each
+     - 900 each
      - true
 
-ECO 1 spliced its 32 ``PERF_SKIPS`` registers into chain 0 after
-``u_q_buffer.pair_sum[4][16]``, its member nearest to them, so that chain
-grew from 895 flops in release 1.0 to 927 and still inverts. The other chains
-are those of release 1.0. A full load therefore takes 927 shift cycles in
-release 1.1 and 896 in release 1.0.
+Release 1.2 was stitched again from its own placement, so a full load takes
+900 shift cycles (release 1.1: 927, with ECO 1's registers in chain 0).
 
-The chain table is ``build/attn_tile-eco1/scan_chains.csv``
-(``build/attn_tile/scan_chains.csv`` for release 1.0), and ``make
+The chain table is ``build/attn_tile-lp/scan_chains.csv``
+(``build/attn_tile-eco1/scan_chains.csv`` for release 1.1), and ``make
 check-scan`` writes the length and polarity of each chain. Both change with the
 layout, so the chip's test program takes them from the release build. ``make
-check-scan`` shifted 8,192 bits through all 32 chains of both layouts in the
-release run.
+check-scan`` shifted 8,192 bits through all 32 chains in 1,156 shift cycles in
+the release run.
 
 In shift mode ``scan_en`` is 1, which also opens every clock gate through its
 test enable, so the control gate passes every ``clk`` edge and both domains
@@ -449,16 +424,16 @@ shift together.
    * - uncertainty and variation
      - as in functional mode
    * - slack at ``scan_in``, ``scan_out``
-     - setup at SS +5,706.2 and +5,703.4 ps, hold at FF +25.3 and +42.8 ps
+     - setup at SS +5,700.5 and +5,688.8 ps, hold at FF +24.6 and +44.9 ps
        (``make interfaces``)
 
 Neither mode times a change of ``scan_en`` or the capture cycle of a scan test.
 ``make check-scan-enable`` times the change between shift cycles on its own,
 from the port to the SE pin of every scan flop and clock gate at the shift
 clock and port budget. With ``scan_en`` at an input delay of 0 to 4,000 ps,
-setup at SS has +5,476.7 ps and hold at FF +46.4 ps on all
-28,856 SE pins of release 1.1 (release 1.0: +5,476.0 and +46.4 ps on 28,824),
-in the release run. The capture cycle stays untimed, because no capture clock
+setup at SS has +5,492.8 ps and hold at FF +43.8 ps on all 29,080 SE pins
+of release 1.2 (28,788 scan flops and 292 clock gates) in the release run
+(release 1.1: +5,476.7 and +46.4 ps on 28,856). The capture cycle stays untimed, because no capture clock
 is specified.
 
 Pins, routing and the reserved tracks
@@ -505,11 +480,11 @@ the abstract leaves free.
 
 The tile's last timing repair counts a bus wire on every reserved track,
 switching against the tile's nets. With the bus quiet the tile meets setup at
-SS with 11.9 ps to spare, and with every bus wire switching against its
-neighbours with 5.4 ps (``make check-coupling`` in the release run). With the
+SS with 23.6 ps to spare, and with every bus wire switching against its
+neighbours with 4.4 ps (``make check-coupling`` in the release run). With the
 bus switching with every net on early paths and against it on late ones, hold
-at FF is met with 11.7 ps in both modes and setup at SS with 5.3 ps (``make
-check-coupling`` in the release run). These figures are the
+at FF is met with 9.3 ps in functional and 9.2 ps in shift mode and setup at
+SS with 2.3 ps (``make check-coupling`` in the release run). These figures are the
 project's own timing, which the sign-off command does not repeat.
 
 Power
@@ -520,11 +495,35 @@ every 2.688 um across the whole die, from y = 1.071 um to 180.369 um. Of the
 2.5% of static drop per rail, the tile takes 1.0% from its M9 pins to its cells
 and SRAMs, and sign-off holds it to that. The chip's bumps and grid must
 therefore deliver each rail to the tile's straps within 1.5%. In the release run
-the tile's own drop was 0.35% on VDD and 0.46% on VSS, fed over all of its M9
-pin shapes.
+sign-off found 0.57% on the worse rail and the router 0.71% on VDD and 0.51% on
+VSS, fed over all of the tile's M9 pin shapes (release 1.1: 0.46% by sign-off).
 
-The tile takes 206.3 mW at TT on the sustained workload of the bench, of which
-127.0 mW are the SRAMs (sign-off power).
+The tile's power at the typical corner on the sustained workload of the bench
+(sign-off power, ``runs/power.rst``) is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - one tile (mW)
+     - 64 tiles (W)
+     - release 1.1, one tile (mW)
+   * - logic
+     - 65.85
+     - 4.21
+     - 79.31
+   * - SRAMs (estimate)
+     - 127.00
+     - 8.13
+     - 127.00
+   * - total
+     - 192.85
+     - 12.34
+     - 206.31
+
+The SRAM share is an estimate: the kit's SRAM views give only a typical
+corner and charge every clock edge whether or not the SRAM is accessed, and
+the limits add 4.0 mW per SRAM.
 
 Estimates
 ---------
@@ -547,8 +546,8 @@ What the views leave out
   Sign-off took them as their LEF pins.
 * The sign-off design rule deck ran on 141 of the die's 703 windows. The
   project's own run of the same deck covered all 703 windows of release
-  1.1's layout and found only the stock rules (GATE.S.1 at seven one-site
-  fill cells among them).
+  1.2's layout and found 6 markers of GATE.ACTIVE.S.4 beyond the stock rules,
+  which are open.
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no device.
 * Timing with the chip's bus is the project's own run, not part of sign-off.

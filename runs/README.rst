@@ -155,6 +155,26 @@ below the table give the paths, causes and fixes.
      - 
      - 0 router violations; 0 DRC markers beyond the stock rules in sign-off's draw; own run over 703 of 703 windows: 507,733 markers, all in stock rules
      - 20,463 (release 1.0: 20,431)
+   * - release 1.2 layout, whole sign-off with the release bars
+     - 37f4251
+     - GDS, hand-off views, own checks; sign-off: every check passed but the
+       record, which had no rows yet
+     - +35.4
+     - 0
+     - +9.3
+     - 
+     - 0 router violations; 0 DRC markers beyond the stock rules in sign-off's
+       draw
+     - 21,202
+   * - release 1.2, clean clone, release bars
+     - e6caf3d
+     - GDS, hand-off views, sign-off SIGNOFF PASS with the record compared, own checks; stopped at the design rules over every window
+     - +35.4
+     - 0
+     - +9.3
+     - 
+     - 0 router violations; own run over 703 windows: 6 markers of GATE.ACTIVE.S.4 beyond the stock rules
+     - 21,202
 
 Records
 -------
@@ -173,3 +193,5 @@ Records
 * `ECO 1 on the released layout <eco1.rst>`_
 * `Design rules over every window of the ECO 1 layout <drc_full.rst>`_
 * `Release 1.1 <release_1_1.rst>`_
+* `Power of release 1.1 and the measures of release 1.2 <power.rst>`_
+* `Release 1.2 <release_1_2.rst>`_
