@@ -30,8 +30,13 @@ lp-tree: $(LP_DESIGN_JSON)
 # (runs/release_1_2.rst).
 LP_PNR_SETTINGS := PORT_BUFFER_FAST=BUFx6f_ASAP7_75t_SL CLOCK_GATE_FAST=ICGx1_ASAP7_75t_SL
 
+# The kit's AO211x2 layout breaks GATE.ACTIVE.S.4 inside the cell in every
+# flavour, a rule that no stock block shows. Synthesis chose it for seven
+# gates of this release's RTL (runs/release_1_2.rst), so it is kept out.
+LP_DONT_USE := $(DONT_USE) AO211x2_ASAP7*
+
 LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) RTL_FILES="$(LP_RTL_FILES)" \
-    PNR_SETTINGS="$(LP_PNR_SETTINGS)" \
+    PNR_SETTINGS="$(LP_PNR_SETTINGS)" DONT_USE="$(LP_DONT_USE)" \
     SIGNOFF_CONFIG=signoff/$(LP_NAME).toml \
     SIGNOFF_RECORD="runs/signoff.csv build/signoff/$(LP_NAME)/report.json" \
     CONTRACTS="cd $(LP_TREE) && python3 tb/run_contracts.py --jobs $(THREADS)"

@@ -25,6 +25,14 @@ max = 71.37
 figure = "power_mw"
 max = 206.30
 
+# Synthesized cells, at most release 1.1's 107,883 plus 10%. The power patches
+# add a clock gate for each accumulator rank and the drain output gate, a few
+# cells a lane, so a count beyond this is growth of the logic that they don't
+# explain, and it also keeps the sign-off run within the machine's memory.
+[[goal]]
+figure = "synth_cells"
+max = 118671
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
