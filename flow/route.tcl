@@ -61,6 +61,23 @@ set stage [file rootname $::env(OUT_DB)]
 set routed_hold_margin 6
 set routed_setup_margin 10
 
+# With REPAIR_BUS_SPEEDUP set, early arrivals take the bus switching with
+# each net, its couplings at zero, as the coupling check's speedup case does.
+# That case then took 9.9 ps of setup through early capture clocks and 2.4 ps
+# of hold on an input, which repair on the tile alone and on the switching
+# bus had left (runs/release_1_2.rst).
+set bus_speedup [info exists ::env(REPAIR_BUS_SPEEDUP)]
+proc read_bus_parasitics {stage bus_speedup} {
+    fold_bus_couplings $stage.bus_listed.spef $stage.bus.spef reserved_m7_ 2.0
+    if {$bus_speedup} {
+        fold_bus_couplings $stage.bus_listed.spef $stage.bus_speedup.spef reserved_m7_ 0.0
+        read_spef -min $stage.bus_speedup.spef
+        read_spef -max $stage.bus.spef
+    } else {
+        read_spef $stage.bus.spef
+    }
+}
+
 # The repair times the nets that it changes on their global routes, without
 # the bus, so a second round on a new extraction takes up what it left.
 foreach round {1 2} {
@@ -69,8 +86,7 @@ foreach round {1 2} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $stage.bus_listed.spef
     remove_bus_wires $bus
-    fold_bus_couplings $stage.bus_listed.spef $stage.bus.spef reserved_m7_ 2.0
-    read_spef $stage.bus.spef
+    read_bus_parasitics $stage $bus_speedup
     read_sdc $::env(SDC)
     set_case_analysis 0 [get_ports scan_en]
     report_corner_slack "detailed route, round $round, switching bus, scan_en low"
@@ -82,9 +98,18 @@ foreach round {1 2} {
     detailed_route -output_drc $drc_report
 }
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage.spef
-read_spef $stage.spef
+if {$bus_speedup} {
+    set bus [add_bus_wires $block reserved_m7_]
+    add_bus_terminals $block reserved_m7_
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $stage.bus_listed.spef
+    remove_bus_wires $bus
+    read_bus_parasitics $stage $bus_speedup
+} else {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $stage.spef
+    read_spef $stage.spef
+}
 read_sdc $::env(SDC)
 set_case_analysis 0 [get_ports scan_en]
 report_corner_slack "detailed route, setup repaired with the bus, scan_en low"

@@ -28,7 +28,11 @@ lp-tree: $(LP_DESIGN_JSON)
 # from desc_valid to the descriptor queue's clock gate, through a held port
 # buffer of the slowest flavour and a gate of the slowest flavour
 # (runs/release_1_2.rst).
-LP_PNR_SETTINGS := PORT_BUFFER_FAST=BUFx6f_ASAP7_75t_SL CLOCK_GATE_FAST=ICGx1_ASAP7_75t_SL
+# Its layout without the AO211x2 then missed the coupling check's speedup
+# case, so its routed repair times early arrivals with the bus switching with
+# each net (REPAIR_BUS_SPEEDUP).
+LP_PNR_SETTINGS := PORT_BUFFER_FAST=BUFx6f_ASAP7_75t_SL CLOCK_GATE_FAST=ICGx1_ASAP7_75t_SL \
+    REPAIR_BUS_SPEEDUP=1
 
 # The kit's AO211x2 layout breaks GATE.ACTIVE.S.4 inside the cell in every
 # flavour, a rule that no stock block shows. Synthesis chose it for seven
