@@ -26,16 +26,16 @@ attn_tile-eco1,synth_cells,107883
 attn_tile-eco1,timed_endpoints,120652
 attn_tile-eco1,wire_length_um,1.33689e+06
 attn_tile-lp,bench_pair_rate_pct,97.8
-attn_tile-lp,cell_area_um2,21201.7
+attn_tile-lp,cell_area_um2,21249.2
 attn_tile-lp,core_area_um2,33928.8
 attn_tile-lp,die_area_um2,65980.4
 attn_tile-lp,excepted_endpoints,0
 attn_tile-lp,exceptions,2
-attn_tile-lp,hold_slack_ns,0.009301
-attn_tile-lp,logic_power_mw,65.8508
+attn_tile-lp,hold_slack_ns,0.004981
+attn_tile-lp,logic_power_mw,64.9747
 attn_tile-lp,period_ns,0.833
-attn_tile-lp,power_mw,192.853
-attn_tile-lp,setup_slack_ns,0.035414
-attn_tile-lp,synth_cells,115160
+attn_tile-lp,power_mw,191.971
+attn_tile-lp,setup_slack_ns,0.021948
+attn_tile-lp,synth_cells,114272
 attn_tile-lp,timed_endpoints,121292
-attn_tile-lp,wire_length_um,1.30409e+06
+attn_tile-lp,wire_length_um,1.29995e+06
