@@ -13,7 +13,7 @@ gives what the chip needs to place, connect, time and test the macro.
 The hand-off is release 1.2, a drop-in replacement for release 1.1 with the
 same outline, pins, pin order, SRAM places, register map and function, which
 draws less power and reads ``ID`` version 2. Figures come from the release run
-of commit e6caf3d (``make signoff`` with the release bars, a clean clone) on
+of commit 65c8183 (``make signoff`` with the release bars, a clean clone) on
 release 1.2's layout, unless a table names another source. The port slacks are
 the output of ``make interfaces`` on that layout. Release 1.1's figures are in
 its record (``runs/release_1_1.rst``) and are given here where the chip may
@@ -101,8 +101,8 @@ Every port budget counts from the mean clock arrival at the tile's registers,
 and its minimum is 0. At an input, the budget is the latest time after that
 arrival at which the chip's data reaches the port. At an output, it is the
 time that the chip's own path takes after the port. The mean arrival of
-``clk`` at the registers is 286.5 ps after the ``clk`` pin at SS and 164.5 ps
-at FF, and that of ``clk_ctl`` 286.6 ps and 166.4 ps (sign-off clock arrival
+``clk`` at the registers is 290.8 ps after the ``clk`` pin at SS and 166.4 ps
+at FF, and that of ``clk_ctl`` 296.0 ps and 173.3 ps (sign-off clock arrival
 figures). The budgets are those of the functional constraints.
 
 Each slack is the worst over the paths from the interface's inputs and to its
@@ -126,95 +126,96 @@ of figures is given as inputs, outputs.
      - west, M6
      - ``clk``
      - 375
-     - +35.9, +28.4
-     - +32.1, +15.5
-     - +25.3, +95.8
+     - +21.6, +50.2
+     - +13.9, +54.7
+     - +27.0, +88.8
    * - ``kv_``
      - north, M5
      - ``clk``
      - 415
-     - +58.6, +45.3
-     - +52.5, +25.6
-     - +23.5, +89.5
+     - +36.4, +76.3
+     - +32.2, +31.3
+     - +22.1, +81.3
    * - ``desc_``
      - north, M5
      - ``clk``
      - 415
-     - +27.4, +30.4
-     - +20.0, +4.4
-     - +14.5, +88.6
+     - +47.3, +53.6
+     - +35.0, +39.2
+     - +19.6, +92.0
    * - ``fetch_``
      - north, M5
      - ``clk``
      - 415
-     - +125.9, +34.3
-     - +127.2, +14.0
-     - +29.8, +60.3
+     - +89.0, +72.0
+     - +86.6, +58.5
+     - +29.2, +54.1
    * - ``part_``
      - east, M4 and M6
      - ``clk``
      - 330
-     - +56.6, +81.3
-     - +49.8, +54.6
-     - +31.4, +49.9
+     - +38.2, +115.8
+     - +26.5, +71.1
+     - +30.0, +38.9
    * - ``s_axi_``
      - west, M4
      - ``clk_ctl``
      - 665
-     - +441.0, +544.6
-     - +439.7, +542.1
-     - +11.4, +60.0
+     - +421.4, +489.7
+     - +420.4, +487.3
+     - +11.5, +60.6
    * - ``rst_n``
      - south, M5
      - ``clk``
      - 415
-     - +139.1
-     - +100.7
-     - +35.5
+     - +128.0
+     - +129.0
+     - +44.0
    * - ``ctl_rst_n``
      - south, M5
      - ``clk_ctl``
      - 665
-     - +725.1
-     - +718.8
-     - +39.7
+     - +752.4
+     - +746.7
+     - +23.0
    * - ``ctl_phase``
      - south, M5
      - ``clk``
      - 415
-     - +170.7
-     - +173.8
-     - +24.8
+     - +136.7
+     - +138.6
+     - +37.6
    * - ``scan_in``, ``scan_out``
      - south, M5
      - ``clk``
      - 415
-     - +117.2, +105.6
-     - +120.3, +108.5
-     - +23.9, +44.3
+     - +99.5, +112.7
+     - +91.4, +142.7
+     - +27.0, +35.6
    * - paths launched by ``clk_ctl``
      - 
      - ``clk_ctl``
      - 
-     - +65.4
-     - +64.6
-     - +11.4
+     - +111.8
+     - +118.0
+     - +11.5
    * - paths captured by ``clk_ctl``
      - 
      - ``clk_ctl``
      - 
-     - +324.9
-     - +318.5
-     - +11.4
+     - +295.8
+     - +291.4
+     - +11.5
 
-Release 1.2 has more setup slack than release 1.1 at most inputs, ``q_`` at
-+35.9 ps against +16.3 ps among them, and less at the outputs of ``desc_``
-and ``fetch_``, whose paths with the bus switching keep +4.4 ps and +14.0 ps
-(release 1.1: +52.3 ps and +31.9 ps). Release 1.1's and 1.0's figures are in
+Release 1.2 has more setup slack than release 1.1 at the ``q_`` input,
++21.6 ps against +16.3 ps, and +13.9 ps with the bus switching against
++5.4 ps. Its outputs of ``desc_`` and ``fetch_`` keep +39.2 ps and +58.5 ps
+with the bus switching (release 1.1: +52.3 ps and +31.9 ps). Release 1.1's and 1.0's figures are in
 their records (``runs/release_1_1.rst``, ``runs/release_1_0.rst``).
 
 The ``clk_ctl`` rows include the AXI port and the crossings with ``clk``, and
-their hold figure of +11.4 ps is the least hold slack at any port.
+their hold figure of +11.5 ps is the least hold slack at any port in
+functional mode.
 ``build/attn_tile-lp/reports/interfaces.csv`` gives the endpoint of every row.
 
 ``scan_en`` is held at 0 by the functional constraints and at 1 by the shift
@@ -227,8 +228,10 @@ sign-off command extracts the layout again and chooses its own reference
 register for the port budgets. In release 1.1 it found more slack on the port
 paths that its report named, by 3.1 ps at the ``q_`` input and by 17.7 to
 32.3 ps at the outputs, so the figures of this document are the lower ones.
-In release 1.2 its worst setup path of the whole tile runs from ``desc_valid``
-to the enable of the descriptor queue's clock gate, at +35.4 ps.
+In release 1.2 its worst setup path of the whole tile runs from ``q_valid``
+to the query buffer's write data register, at +21.9 ps, and its worst hold
+path in shift mode from ``s_axi_awaddr[8]`` to the AXI address register, at
++5.0 ps.
 
 No worst port path of either mode passes through an SRAM, so none of these
 figures rests on the SRAMs' typical-only views.
@@ -424,14 +427,14 @@ shift together.
    * - uncertainty and variation
      - as in functional mode
    * - slack at ``scan_in``, ``scan_out``
-     - setup at SS +5,700.5 and +5,688.8 ps, hold at FF +24.6 and +44.9 ps
+     - setup at SS +5,681.4 and +5,694.7 ps, hold at FF +27.1 and +35.5 ps
        (``make interfaces``)
 
 Neither mode times a change of ``scan_en`` or the capture cycle of a scan test.
 ``make check-scan-enable`` times the change between shift cycles on its own,
 from the port to the SE pin of every scan flop and clock gate at the shift
 clock and port budget. With ``scan_en`` at an input delay of 0 to 4,000 ps,
-setup at SS has +5,492.8 ps and hold at FF +43.8 ps on all 29,080 SE pins
+setup at SS has +5,497.4 ps and hold at FF +51.2 ps on all 29,080 SE pins
 of release 1.2 (28,788 scan flops and 292 clock gates) in the release run
 (release 1.1: +5,476.7 and +46.4 ps on 28,856). The capture cycle stays untimed, because no capture clock
 is specified.
@@ -495,7 +498,7 @@ every 2.688 um across the whole die, from y = 1.071 um to 180.369 um. Of the
 2.5% of static drop per rail, the tile takes 1.0% from its M9 pins to its cells
 and SRAMs, and sign-off holds it to that. The chip's bumps and grid must
 therefore deliver each rail to the tile's straps within 1.5%. In the release run
-sign-off found 0.57% on the worse rail and the router 0.71% on VDD and 0.51% on
+sign-off found 0.59% on the worse rail and the router 0.64% on VDD and 0.51% on
 VSS, fed over all of the tile's M9 pin shapes (release 1.1: 0.46% by sign-off).
 
 The tile's power at the typical corner on the sustained workload of the bench
@@ -509,16 +512,16 @@ The tile's power at the typical corner on the sustained workload of the bench
      - 64 tiles (W)
      - release 1.1, one tile (mW)
    * - logic
-     - 65.85
-     - 4.21
+     - 64.97
+     - 4.16
      - 79.31
    * - SRAMs (estimate)
      - 127.00
      - 8.13
      - 127.00
    * - total
-     - 192.85
-     - 12.34
+     - 191.97
+     - 12.29
      - 206.31
 
 The SRAM share is an estimate: the kit's SRAM views give only a typical
@@ -546,8 +549,7 @@ What the views leave out
   Sign-off took them as their LEF pins.
 * The sign-off design rule deck ran on 141 of the die's 703 windows. The
   project's own run of the same deck covered all 703 windows of release
-  1.2's layout and found 6 markers of GATE.ACTIVE.S.4 beyond the stock rules,
-  which are open.
+  1.2's layout and found markers of the stock rules alone.
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no device.
 * Timing with the chip's bus is the project's own run, not part of sign-off.

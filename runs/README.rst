@@ -175,6 +175,33 @@ below the table give the paths, causes and fixes.
      - 
      - 0 router violations; own run over 703 windows: 6 markers of GATE.ACTIVE.S.4 beyond the stock rules
      - 21,202
+   * - release 1.2 without ``AO211x2`` (worktree)
+     - 147fc4e
+     - GDS, own checks: the coupling check's speedup case failed
+     - +14.6 (speedup case: -9.9)
+     - 0
+     - +11.5 (speedup case: -2.4)
+     - 
+     - 0 router violations
+     - 
+   * - release 1.2 with the speedup case in the routed repair
+     - 8252d32
+     - GDS, hand-off views, own checks, sign-off checks of the record
+     - +16.4 (bus: +14.8 quiet, +10.5 switching and speedup)
+     - 0
+     - +11.5 (speedup case: +11.4)
+     - 
+     - 0 router violations
+     - 21,249
+   * - release 1.2, clean clone, release bars
+     - 65c8183
+     - GDS, hand-off views and manifest, sign-off SIGNOFF PASS with the record compared, own checks, design rules over every window
+     - +21.9
+     - 0
+     - +5.0 (shift)
+     - 
+     - 0 router violations; own run over 703 windows: 508,811 markers, all in stock rules
+     - 21,249
 
 Records
 -------

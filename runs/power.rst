@@ -317,19 +317,23 @@ between the two simulators (+0.02 mW). Glitch power is left out by both,
 since neither run has cell delays. Of the 125,343 instances that draw power,
 80.9% are within 5% of sign-off's figure and 91.7% within 10%.
 
-On release 1.2's layout the estimate (``make lp-power``) gives 193.98 mW,
-0.59% over sign-off's 192.85 mW, and a logic power of 66.89 mW, 1.58% over
-sign-off's 65.85 mW, with 99.97% of the pins annotated. The estimate's own
-fall of the logic power from release 1.1 to 1.2 is 13.69 mW, against 13.46 mW
-by sign-off, so it ranks a change correctly and overstates its level by about
-1.6% on both layouts.
+On release 1.2's layout (commit 65c8183) the estimate (``make lp-power``)
+gives 193.11 mW, 0.59% over sign-off's 191.97 mW, and a logic power of
+66.02 mW, 1.61% over sign-off's 64.97 mW, with 99.97% of the pins annotated.
+The estimate's own fall of the logic power from release 1.1 to 1.2 is
+14.56 mW, against 14.33 mW by sign-off, so it ranks a change correctly and
+overstates its level by about 1.6% on both layouts.
 
 Measures
 --------
 
 Each measure names the line that it attacks and its gain as predicted from the
-tables above before any change, and as measured by sign-off's power check of
-the release 1.2 layout (``release_1_2.rst``) split by the same scripts.
+tables above before any change, and as measured by sign-off's power check
+split by the same scripts. The two RTL measures were measured on the first
+release 1.2 layout (commit e6caf3d), whose sources are the released ones. The
+released layout (commit 65c8183, ``release_1_2.rst``) was placed again
+without ``AO211x2`` and with the bus speedup case in its routed repair, and
+its accumulators take 3.26 mW against 3.25 mW there.
 
 .. list-table::
    :header-rows: 1
@@ -359,15 +363,16 @@ the release 1.2 layout (``release_1_2.rst``) split by the same scripts.
    * - layout of release 1.2 from synthesis
      - hold and repair buffers
      - none
-     - +0.6 mW, 16,202 buffers against 16,720 but more of them in the PV
-       lanes
+     - +0.91 mW on the released layout, 17,881 buffers against 16,720, more
+       of them in the PV lanes; the first layout had 16,202 (+0.62 mW), and
+       the repair for the bus speedup case added the rest
 
-Logic power falls from 79.31 mW to 65.85 mW, by 13.46 mW or 17.0%, against the
-target of at least 10% (at most 71.37 mW). By class the register clock pins
-fall 6.34 mW, register data 5.52 mW, the clock tree 1.77 mW and combinational
-logic 0.51 mW, while hold and repair buffers rise 0.62 mW and leakage
-0.06 mW. Total power falls from 206.31 mW to 192.85 mW, and the SRAM lines are
-unchanged.
+On the released layout logic power falls from 79.31 mW to 64.97 mW, by
+14.33 mW or 18.1%, against the target of at least 10% (at most 71.37 mW). By
+class the register clock pins fall 6.34 mW, register data 5.50 mW, the clock
+tree 2.48 mW and combinational logic 0.99 mW, while hold and repair buffers
+rise 0.91 mW and leakage 0.05 mW. Total power falls from 206.31 mW to
+191.97 mW, and the SRAM lines are unchanged.
 
 Not taken
 ---------
@@ -383,7 +388,7 @@ target with margin. The tables give what more could be recovered:
   a gate inside each SRAM wrapper and a change to the SRAM clock branch of the
   clock tree stage, which drives the SRAM clock pins from its own buffers, and
   the SRAMs' 50 ps hold time must be met again behind the gate.
-* The 10,678 ungated registers take 12.66 mW at their clock pins in release
+* The 9,494 ungated registers take 12.66 mW at their clock pins in release
   1.2. Gating the PV p and shift operands (once a key), the partial output
   queue, the query buffer's sums and write data and the QK load registers
   would recover about 3 mW, each at the cost of an enable that the mutant
