@@ -5,6 +5,8 @@ SYNTH_VERSION = $(shell gatesyn --version)
 # place and route, with the thread count pinned so that runs repeat
 PNR = laypnr -threads $(THREADS) -no_init -no_splash -exit
 PNR_VERSION = $(shell laypnr -version)
+# the router's own repair settings, read by the stages that repair timing
+PNR_SETTINGS_SCRIPT := tools/pnr_settings.tcl
 
 # equivalence of a netlist with the RTL
 EQUIV_REFERENCE = gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBS)) \
