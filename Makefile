@@ -90,13 +90,13 @@ $(NETLIST): $(STAMPS)/synth.sha256
 #   BUILD      the design's build folder
 #   PNR_SETTINGS  a build's own settings, such as PORT_BUFFER_FAST
 # and the kit's lists above.
-PNR_ENV = PYTHON_EXE=$(PYTHON_EXE) DESIGN=$(DESIGN) BUILD=$(BUILD) NETLIST=$(NETLIST) SDC=$(FUNC_SDC) SCAN_EN_FREE=1 \
+PNR_ENV = PYTHON_EXE=$(PYTHON_EXE) PNR_SETTINGS_SCRIPT=$(PNR_SETTINGS_SCRIPT) DESIGN=$(DESIGN) BUILD=$(BUILD) NETLIST=$(NETLIST) SDC=$(FUNC_SDC) SCAN_EN_FREE=1 \
     SHIFT_SDC=$(SHIFT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
     CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" \
     FAST_LIBS="$(FAST_LIBS)" DONT_USE="$(DONT_USE)" THREADS=$(THREADS)$(if $(PNR_SETTINGS), $(PNR_SETTINGS))
 
 # scripts that each stage reads, beside flow/<stage>.tcl
-FLOW_COMMON := flow/settings.tcl flow/lib.tcl
+FLOW_COMMON := flow/settings.tcl flow/lib.tcl $(PNR_SETTINGS_SCRIPT)
 FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.tcl flow/tracks.tcl flow/macros.tcl \
     flow/pins.py flow/pdn.tcl
 SCAN_REPLACE_INPUTS := $(FLOW_COMMON) flow/scan_replace.tcl

@@ -4,6 +4,7 @@ source flow/lib.tcl
 source flow/closing.tcl
 
 read_db $::env(IN_DB)
+source $::env(PNR_SETTINGS_SCRIPT)
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE)

@@ -1,11 +1,13 @@
 source flow/settings.tcl
 source flow/lib.tcl
 read_db $::env(IN_DB)
+source $::env(PNR_SETTINGS_SCRIPT)
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $global_route_adjustment
+set_global_routing_layer_adjustment M7 $m7_route_adjustment
 
 set block [ord::get_db_block]
 set stage_db [file rootname $::env(OUT_DB)]

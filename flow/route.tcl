@@ -5,6 +5,7 @@ source flow/closing.tcl
 source flow/bus.tcl
 
 read_db $::env(IN_DB)
+source $::env(PNR_SETTINGS_SCRIPT)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
@@ -19,6 +20,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 $global_route_adjustment
+set_global_routing_layer_adjustment M7 $m7_route_adjustment
 
 # global route
 global_route -congestion_report_file [file join $::env(BUILD) route_congestion.rpt]
@@ -80,6 +82,7 @@ proc read_bus_parasitics {stage bus_speedup} {
 
 # The repair times the nets that it changes on their global routes, without
 # the bus, so a second round on a new extraction takes up what it left.
+routed_repair_settings
 foreach round {1 2} {
     set bus [add_bus_wires $block reserved_m7_]
     add_bus_terminals $block reserved_m7_

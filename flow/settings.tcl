@@ -31,6 +31,13 @@ set signal_layers M2-M7
 # insertion delay by up to 39 ps.
 set clock_layers M4-M6
 set global_route_adjustment 0.25
+# Every M7 track lies beside one of the chip's bus tracks, whose switching
+# nearly doubles the load of a long tile net there. A build that keeps its
+# long nets off M7 sets a larger M7 adjustment.
+set m7_route_adjustment $global_route_adjustment
+if {[info exists ::env(M7_ROUTE_ADJUSTMENT)]} {
+    set m7_route_adjustment $::env(M7_ROUTE_ADJUSTMENT)
+}
 
 # placement
 set place_density 0.62
