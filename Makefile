@@ -153,9 +153,12 @@ EARLY_DB ?= $(BUILD)/4_place.def
 # The project's own checks run after the command whatever its verdict, and
 # the target fails if either fails. The interface timing report and the
 # manifest of the views, with the run's report, come last. make signoff signs
-# off release 1.2, the hand-off (mk/lp.mk). Releases 1.0 and 1.1 keep their
+# off release 2.0, the 1.3 GHz grade (mk/fast.mk), and make signoff-1.2
+# release 1.2, the 1.2 GHz grade (mk/lp.mk). Releases 1.0 and 1.1 keep their
 # own targets, signoff-1.0 and eco-signoff, one run at a time.
-signoff: lp-signoff
+signoff: fast-signoff
+
+signoff-1.2: lp-signoff
 
 signoff-1.0: final handoff
 	status=0; \
@@ -173,13 +176,15 @@ early: $(EARLY_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DB) --out $(BUILD)/early
 
 # Continuous integration, in two halves that run side by side under make -j 2.
-# Release 1.2, the hand-off, gets the RTL checks with mutants and coverage,
-# the flow through detailed routing, the early constraint check on the placed
+# Release 2.0, the 1.3 GHz grade (ci-grade in mk/fast.mk), and release 1.2,
+# the 1.2 GHz grade, each get the RTL checks with mutants and coverage, the
+# flow through detailed routing, the early constraint check on the placed
 # design, the project's own checks, the counter proof and equivalence of the
-# routed netlist. Releases 1.0 and 1.1 are routed, ECO 1 on release 1.0's
-# layout, with the lock, design and bench checks of ECO 1's sources and
+# routed netlist. Releases 1.0 and 1.1 left CI with release 2.0 to keep it
+# within its time, and ci-earlier still routes them, with ECO 1 on release
+# 1.0's layout, the lock, design and bench checks of ECO 1's sources and
 # equivalence of both routed netlists.
-ci: ci-release ci-earlier
+ci: ci-grade ci-release
 
 ci-release: lp-route
 	signoff run signoff/$(LP_NAME).toml --only lock,design,bench,coverage,mutants -j 6 --out $(LP_BUILD)/ci_rtl
@@ -239,7 +244,7 @@ clean:
 FORCE:
 
 
-.PHONY: handoff synth floorplan scan_replace slice_place place cts route final signoff signoff-1.0 early ci ci-release ci-earlier equiv clean FORCE
+.PHONY: handoff synth floorplan scan_replace slice_place place cts route final signoff signoff-1.2 signoff-1.0 early ci ci-release ci-earlier equiv clean FORCE
 synth: $(NETLIST)
 
 include tools/checks.mk
@@ -249,6 +254,7 @@ include mk/release.mk
 include mk/ir.mk
 include mk/eco.mk
 include mk/lp.mk
+include mk/fast.mk
 include mk/drc.mk
 include mk/formal.mk
 include mk/activity.mk

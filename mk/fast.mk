@@ -1,0 +1,118 @@
+# Release 2.0, the 1.3 GHz speed grade. Its sources are release 1.2's with the
+# patches of fast/ on top, and its constraints are the grade's. The tile is
+# implemented again from synthesis by the released flow, on release 1.2's
+# outline, pins, SRAM places and lane bands, in a build folder of its own.
+FAST := fast
+FAST_NAME := $(DESIGN)-$(FAST)
+FAST_BUILD := build/$(FAST_NAME)
+FAST_STAMPS := $(FAST_BUILD)/stamps
+FAST_TREE := $(FAST_BUILD)/tree
+FAST_DESIGN_JSON := $(FAST_BUILD)/design.json
+FAST_PATCHES := $(LP_PATCHES) $(sort $(wildcard fast/*.patch))
+FAST_RTL_FILES := $(addprefix $(FAST_TREE)/,$(RTL_FILES))
+FAST_SDC := constraints/fast/func.sdc
+
+ifneq ($(BUILD),$(FAST_BUILD))
+
+# patched copy of the sources
+$(FAST_STAMPS)/tree.sha256: $(ECO_COPIED_FILES) $(FAST_PATCHES) scripts/eco_tree.py FORCE
+	@scripts/stage_hash.py $@ $(ECO_COPIED_FILES) $(FAST_PATCHES) scripts/eco_tree.py
+
+$(FAST_DESIGN_JSON): $(FAST_STAMPS)/tree.sha256
+	python3 scripts/eco_tree.py $(FAST_TREE) $@ $(FAST_PATCHES) $(addprefix --copy ,$(ECO_COPIED))
+
+fast-tree: $(FAST_DESIGN_JSON)
+
+# release 1.2's layout settings, and the grade's own
+FAST_PNR_SETTINGS := $(LP_PNR_SETTINGS)
+
+FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) RTL_FILES="$(FAST_RTL_FILES)" \
+    FUNC_SDC=$(FAST_SDC) PNR_SETTINGS="$(FAST_PNR_SETTINGS)" DONT_USE="$(LP_DONT_USE)" \
+    SIGNOFF_CONFIG=signoff/$(FAST_NAME).toml \
+    SIGNOFF_RECORD="runs/signoff.csv build/signoff/$(FAST_NAME)/report.json" \
+    POWER_LIMITS=signoff/$(FAST_NAME).limits.toml ESTIMATE_LIMITS=signoff/$(FAST_NAME).limits.toml \
+    CONTRACTS="cd $(FAST_TREE) && python3 tb/run_contracts.py --jobs $(THREADS)"
+FAST_CHECK_FILES = CHECK_DEF=$(FAST_BUILD)/7_final.def CLOCK_DEF=$(FAST_BUILD)/7_final.def \
+    CLOCK_SPEF=$(FAST_BUILD)/7_final.spef
+
+fast-synth: fast-tree
+	$(FAST_MAKE) synth
+
+fast-place: fast-tree
+	$(FAST_MAKE) place
+
+fast-cts: fast-tree
+	$(FAST_MAKE) cts
+
+fast-route: fast-tree
+	$(FAST_MAKE) route
+
+fast: fast-tree
+	$(FAST_MAKE) final
+
+fast-handoff: fast
+	$(FAST_MAKE) handoff
+
+fast-checks: fast-handoff
+	$(FAST_MAKE) checks $(FAST_CHECK_FILES)
+
+# The frozen check compares the outline and pins with release 1.2's final
+# layout, which is rebuilt first.
+fast-signoff: fast-handoff lp
+	status=0; \
+	signoff run signoff/$(FAST_NAME).toml $(SIGNOFF_OPTIONS) || status=1; \
+	$(FAST_MAKE) checks $(FAST_CHECK_FILES) || status=1; \
+	$(FAST_MAKE) interfaces || status=1; \
+	$(FAST_MAKE) interfaces INTERFACES_SPEF=$(FAST_BUILD)/coupling/switching.spef \
+	    INTERFACES_CSV=$(FAST_BUILD)/reports/interfaces_bus.csv || status=1; \
+	$(FAST_MAKE) ir IR_POWER=build/signoff/$(FAST_NAME)/power/instances.tsv || status=1; \
+	$(FAST_MAKE) drc-full || status=1; \
+	$(FAST_MAKE) -o handoff manifest || status=1; \
+	exit $$status
+
+# Setup endpoints of a layout at the grade's clock, grouped by stage, unit and
+# port interface, on sign-off's extraction at the slow corner, and the shortest
+# period that the layout meets. speed-grade-1.2 times release 1.2's layout on
+# the extraction of a sign-off timing run of its own, speed-grade the grade's
+# on that of the grade's sign-off run.
+SPEED_GRADE_DIR := build/speed_grade
+# speed_grade(name, build, SPEF)
+define speed_grade
+	@test -s $(3) || { echo "speed_grade: no parasitics in $(3), run sign-off's timing on the layout first"; exit 1; }
+	@mkdir -p $(SPEED_GRADE_DIR)
+	$(PNR_ENV) BUILD=$(2) IN_DB=$(2)/7_final.odb SPEF=$(3) SDC=$(FAST_SDC) SPEED_GRADE_PERIODS=1 \
+	    SPEED_GRADE_TSV=$(SPEED_GRADE_DIR)/$(1).tsv $(PNR) -log $(SPEED_GRADE_DIR)/$(1).log flow/speed_grade.tcl
+	python3 scripts/speed_grade.py $(SPEED_GRADE_DIR)/$(1).tsv $(4) | tee $(SPEED_GRADE_DIR)/$(1).rst
+	@grep '^speed_grade: setup' $(SPEED_GRADE_DIR)/$(1).log
+endef
+
+SPEED_GRADE_1_2_TIMING := build/signoff/$(LP_NAME)-timing
+SPEED_GRADE_1_2_SPEF ?= $(SPEED_GRADE_1_2_TIMING)/parasitics/SS.spef
+SPEED_GRADE_SPEF ?= build/signoff/$(FAST_NAME)/parasitics/SS.spef
+
+speed-grade-1.2: lp
+	signoff run signoff/$(LP_NAME).toml --only timing --out $(SPEED_GRADE_1_2_TIMING)
+	$(call speed_grade,release_1_2,$(LP_BUILD),$(SPEED_GRADE_1_2_SPEF))
+
+speed-grade: fast
+	$(call speed_grade,release_2_0,$(FAST_BUILD),$(SPEED_GRADE_SPEF),--before $(SPEED_GRADE_DIR)/release_1_2.tsv)
+
+# Continuous integration of the grade, as of release 1.2: the RTL checks with
+# mutants and coverage, the flow through detailed routing, the early
+# constraint check on the placed design, the project's own checks, the
+# counter proof and equivalence of the routed netlist.
+ci-grade: fast-route
+	signoff run signoff/$(FAST_NAME).toml --only lock,design,bench,coverage,mutants -j 6 --out $(FAST_BUILD)/ci_rtl
+	$(FAST_MAKE) early
+	$(FAST_MAKE) check-floorplan check-cells check-scan CHECK_DEF=$(FAST_BUILD)/6_route.def
+	$(FAST_MAKE) check-xprop check-contracts
+	$(MAKE) check-perf-skips check-perf-skips-faults FORMAL_TREE=$(FAST_TREE) FORMAL_DIR=$(FAST_BUILD)/formal
+	$(FAST_MAKE) equiv
+
+# any other target of the flow in the grade's build, such as fast-check-coupling
+fast-%: fast-tree
+	$(FAST_MAKE) $* $(FAST_CHECK_FILES)
+
+endif
+
+.PHONY: ci-grade speed-grade speed-grade-1.2 fast-tree fast-synth fast-place fast-cts fast-route fast fast-handoff fast-checks fast-signoff
