@@ -97,6 +97,28 @@ speed-grade-1.2: lp
 speed-grade: fast
 	$(call speed_grade,release_2_0,$(FAST_BUILD),$(SPEED_GRADE_SPEF),--before $(SPEED_GRADE_DIR)/release_1_2.tsv)
 
+# Cells of release 1.2's and the grade's routed netlists by source and by
+# unit, with the SLVT cells among them, and a damaged netlist that must stop
+# the count.
+CELL_SOURCES = python3 scripts/cell_sources.py $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS))
+CELL_SOURCES_RELEASES = --final $(LP_BUILD)/7_final.v --synth $(LP_BUILD)/synth/$(DESIGN).v --name 1.2 \
+    --final $(FAST_BUILD)/7_final.v --synth $(FAST_BUILD)/synth/$(DESIGN).v --name 2.0
+
+cell-sources: lp fast
+	@mkdir -p $(SPEED_GRADE_DIR)
+	$(CELL_SOURCES) $(CELL_SOURCES_RELEASES) | tee $(SPEED_GRADE_DIR)/cell_sources.rst
+
+check-cell-sources-faults: fast
+	@mkdir -p $(SPEED_GRADE_DIR)/faults
+	@for fault in tests/cases/checks/cell_sources/*.sed; do \
+	    name=$(SPEED_GRADE_DIR)/faults/cell_sources_$$(basename $$fault .sed); \
+	    sed -f $$fault $(FAST_BUILD)/7_final.v > $$name.v; \
+	    if cmp -s $(FAST_BUILD)/7_final.v $$name.v; then echo "$$fault changes nothing"; exit 1; fi; \
+	    if $(CELL_SOURCES) --final $$name.v --synth $(FAST_BUILD)/synth/$(DESIGN).v --name 2.0 > $$name.log 2>&1; \
+	    $(call expect_failure,$$name.log,"^cell_sources: "); \
+	    rm -f $$name.v; \
+	done
+
 # Continuous integration of the grade, as of release 1.2: the RTL checks with
 # mutants and coverage, the flow through detailed routing, the early
 # constraint check on the placed design, the project's own checks, the
@@ -115,4 +137,4 @@ fast-%: fast-tree
 
 endif
 
-.PHONY: ci-grade speed-grade speed-grade-1.2 fast-tree fast-synth fast-place fast-cts fast-route fast fast-handoff fast-checks fast-signoff
+.PHONY: cell-sources check-cell-sources-faults ci-grade speed-grade speed-grade-1.2 fast-tree fast-synth fast-place fast-cts fast-route fast fast-handoff fast-checks fast-signoff
