@@ -240,3 +240,67 @@ finding was fixed in the job before the work began.
      - New tests go into existing runs, and new gate enables are small.
      - mutants of release 1.2: 30 of 30 and 18 of 20 caught, none of the new
        gates among the survivors
+
+Review of release 2.0
+---------------------
+
+The 1.3 GHz grade was reviewed from the requirements, the job's description,
+its locked limits and the released repository before any change. The limits
+were found to say what the grade means: each port budget is the 1.2 GHz one
+times 0.769 / 0.833, rounded up, and ``clk_ctl`` at 1.538 ns matches the
+divided clock's edges. Each finding was fixed in the job before the work
+began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Spending the 24th cycle of K read to p moves the V reads to 22 cycles
+       after the K reads and the partial header one cycle later. The locked
+       bench keeps ``READ_TO_V_READ`` at 21 and ``FILL_TO_PART_MIN`` and
+       ``_MAX`` at 545 and 548, so every contract run fails, and the
+       ``fill_gaps`` block that lands on 549 fails the bench, gate-level and
+       mutant checks.
+     - high
+     - The grade's bench patch may move the constants that a stated latency
+       fixes by exactly that latency's change, with their lines in the bench
+       notes, and the contract fault case that damages the V read delay
+       moves with them.
+     - release 2.0 moves no logic between stages, so the latency stays at 23
+       cycles and no constant moves; contracts 12 of 12 in its release run
+   * - F2
+     - After three missed attempts the release run could not fail on the
+       setup item alone, since a sign-off miss of X ps reads about X + 7 ps
+       in the quiet coupling case and X + 11 ps with the bus switching, and a
+       port path also fails the interface timing.
+     - high
+     - The fallback lists the setup miss and the own setup cases that follow
+       from it, each with its figure, in ``signoff/pending``.
+     - ``signoff/pending``; runs/release_2_0.rst
+   * - F3
+     - The energy bound, 64.975 mW scaled by 0.833 / 0.769, gives 70.38 mW
+       and not the 77.42 mW stated, so a bound without the allowance could be
+       derived.
+     - low
+     - The bound names both factors, 0.833 / 0.769 and 1.10.
+     - the ``logic_power_mw`` goal of ``signoff/attn_tile-fast.toml``
+   * - F4
+     - M7 is closed to the tile's signals over the KV macro band, so long-net
+       buffering on M7 is possible only south of it.
+     - low
+     - The job says so.
+     - the floorplan's M7 obstructions over the KV macros; the M7 trial in
+       runs/speed_grade.rst
+   * - F5
+     - The floorplan check fails above 75% placed utilization, and release
+       1.2 is at 70.08% routed, so upsizing, buffers and skew buffers must
+       fit in about 5 points.
+     - low
+     - The job names the headroom.
+     - CI and release floorplan check of release 2.0: 70.78%

@@ -73,7 +73,7 @@ fast-signoff: fast-handoff lp
 # Setup endpoints of a layout at the grade's clock, grouped by stage, unit and
 # port interface, on sign-off's extraction at the slow corner, and the shortest
 # period that the layout meets. speed-grade-1.2 times release 1.2's layout on
-# the extraction of a sign-off timing run of its own, speed-grade the grade's
+# the extraction of a sign-off slack run of its own, speed-grade the grade's
 # on that of the grade's sign-off run.
 SPEED_GRADE_DIR := build/speed_grade
 # speed_grade(name, build, SPEF)
@@ -91,7 +91,7 @@ SPEED_GRADE_1_2_SPEF ?= $(SPEED_GRADE_1_2_TIMING)/parasitics/SS.spef
 SPEED_GRADE_SPEF ?= build/signoff/$(FAST_NAME)/parasitics/SS.spef
 
 speed-grade-1.2: lp
-	signoff run signoff/$(LP_NAME).toml --only timing --out $(SPEED_GRADE_1_2_TIMING)
+	signoff run signoff/$(LP_NAME).toml --only slack --out $(SPEED_GRADE_1_2_TIMING)
 	$(call speed_grade,release_1_2,$(LP_BUILD),$(SPEED_GRADE_1_2_SPEF))
 
 speed-grade: fast
