@@ -76,11 +76,11 @@ fast-signoff: fast-handoff lp
 # the extraction of a sign-off slack run of its own, speed-grade the grade's
 # on that of the grade's sign-off run.
 SPEED_GRADE_DIR := build/speed_grade
-# speed_grade(name, build, SPEF)
+# speed_grade(name, build, SPEF, options of the table, settings)
 define speed_grade
 	@test -s $(3) || { echo "speed_grade: no parasitics in $(3), run sign-off's timing on the layout first"; exit 1; }
 	@mkdir -p $(SPEED_GRADE_DIR)
-	$(PNR_ENV) BUILD=$(2) IN_DB=$(2)/7_final.odb SPEF=$(3) SDC=$(FAST_SDC) SPEED_GRADE_PERIODS=1 \
+	$(PNR_ENV) BUILD=$(2) IN_DB=$(2)/7_final.odb SPEF=$(3) $(5) SDC=$(FAST_SDC) SPEED_GRADE_PERIODS=1 \
 	    SPEED_GRADE_TSV=$(SPEED_GRADE_DIR)/$(1).tsv $(PNR) -log $(SPEED_GRADE_DIR)/$(1).log flow/speed_grade.tcl
 	python3 scripts/speed_grade.py $(SPEED_GRADE_DIR)/$(1).tsv $(4) | tee $(SPEED_GRADE_DIR)/$(1).rst
 	@grep '^speed_grade: setup' $(SPEED_GRADE_DIR)/$(1).log
@@ -96,6 +96,13 @@ speed-grade-1.2: lp
 
 speed-grade: fast
 	$(call speed_grade,release_2_0,$(FAST_BUILD),$(SPEED_GRADE_SPEF),--before $(SPEED_GRADE_DIR)/release_1_2.tsv)
+
+# the grade's layout with the chip's bus switching, as the coupling check's
+# speedup case times it
+speed-grade-bus: fast
+	$(FAST_MAKE) coupling
+	$(call speed_grade,release_2_0_bus,$(FAST_BUILD),$(FAST_BUILD)/coupling/switching.spef,--before \
+	    $(SPEED_GRADE_DIR)/release_2_0.tsv,SPEF_EARLY=$(FAST_BUILD)/coupling/speedup.spef)
 
 # Cells of release 1.2's and the grade's routed netlists by source and by
 # unit, with the SLVT cells among them, and a damaged netlist that must stop
@@ -137,4 +144,4 @@ fast-%: fast-tree
 
 endif
 
-.PHONY: cell-sources check-cell-sources-faults ci-grade speed-grade speed-grade-1.2 fast-tree fast-synth fast-place fast-cts fast-route fast fast-handoff fast-checks fast-signoff
+.PHONY: speed-grade-bus cell-sources check-cell-sources-faults ci-grade speed-grade speed-grade-1.2 fast-tree fast-synth fast-place fast-cts fast-route fast fast-handoff fast-checks fast-signoff

@@ -60,12 +60,12 @@ UNITS = [
 ]
 
 INTERFACES = [
-    ("query in (q_)", r"^q_"),
-    ("KV fill (kv_)", r"^kv_"),
-    ("descriptors (desc_)", r"^desc_"),
-    ("fetch requests (fetch_)", r"^fetch_"),
-    ("partials out (part_)", r"^part_"),
-    ("control registers (s_axi_, ctl_rst_n)", r"^(s_axi_|ctl_rst_n)"),
+    ("query in (``q_``)", r"^q_"),
+    ("KV fill (``kv_``)", r"^kv_"),
+    ("descriptors (``desc_``)", r"^desc_"),
+    ("fetch requests (``fetch_``)", r"^fetch_"),
+    ("partials out (``part_``)", r"^part_"),
+    ("control registers (``s_axi_``, ``ctl_rst_n``)", r"^(s_axi_|ctl_rst_n)"),
     ("resets, phase and scan", r"^(rst_n|ctl_phase|scan_)"),
 ]
 
@@ -194,7 +194,7 @@ def main():
     rows = read_table(options.table)
     count, failing, worst, tns = summary(rows)
     print(f"speed_grade: {count} endpoints, {failing} failing, worst {worst['slack_ps']:.1f} ps, "
-          f"TNS {tns:.1f} ps, internal paths met at {options.period_ps - min(0.0, worst['slack_ps']):.0f} ps\n")
+          f"TNS {tns:.1f} ps, the worst path alone met at {options.period_ps - min(0.0, worst['slack_ps']):.0f} ps\n")
     by_stage, by_unit, by_interface = groups(rows)
     earlier = None
     if options.before:
