@@ -194,8 +194,9 @@ table reads 0 and answers SLVERR (``2'b10``) to reads and writes, and the write
 has no effect. Every other access answers OKAY, and a write to a read-only
 register changes nothing.
 
-The table gives the map of release 1.2. Release 1.1 has the same map with
-``ID`` version 1 (0x41540120). Release 1.0 has no ``PERF_SKIPS``
+The table gives the map of release 1.2. Release 2.0, the 1.3 GHz grade, has
+the same map with ``ID`` version 3 (0x41540320), and release 1.1 with ``ID``
+version 1 (0x41540120). Release 1.0 has no ``PERF_SKIPS``
 and its ``ID`` gives version 0 (0x41540020), so it answers 0x020 as an
 unmapped address: a read returns 0 with SLVERR, and a write answers SLVERR.
 

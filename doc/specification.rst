@@ -13,7 +13,9 @@ for each row.
 
 The tile is one flat ASAP7 macro, ``attn_tile``. The core clock ``clk`` runs at
 1.2 GHz (0.833 ns) at SS, 0.63 V, 100 C, and the control clock ``clk_ctl`` is
-``clk`` divided by two synchronously. The chip carries 64 tiles. Ports,
+``clk`` divided by two synchronously. The 1.3 GHz grade runs ``clk`` at
+0.769 ns and ``clk_ctl`` at 1.538 ns, with the same function and every port
+delay at the same share of the period. The chip carries 64 tiles. Ports,
 registers and handshakes are specified in the interface specification
 (*Llanidloes-ATTN interface*), and this document covers the arithmetic, the
 pipeline, the scheduling, the clocks and the floorplan.
@@ -473,6 +475,9 @@ Budgets
    * - port delays
      - q_ 375 ps, kv_ 415, desc_ and fetch_ 415, part_ 330, s_axi_ 665 on
        clk_ctl, each way
+   * - 1.3 GHz grade
+     - 0.769 ns, and port delays q_ 347 ps, kv_, desc_, fetch_ and the south
+       ports 384, part_ 305, s_axi_ and ctl_rst_n 614 on clk_ctl
    * - cell mix
      - SLVT at most 25% of cells
    * - static drop

@@ -57,11 +57,12 @@ fast-checks: fast-handoff
 	$(FAST_MAKE) checks $(FAST_CHECK_FILES)
 
 # The frozen check compares the outline and pins with release 1.2's final
-# layout, which is rebuilt first.
+# layout, which is rebuilt first. The own checks run with -k, so that a
+# listed miss in one doesn't keep the others from running.
 fast-signoff: fast-handoff lp
 	status=0; \
 	signoff run signoff/$(FAST_NAME).toml $(SIGNOFF_OPTIONS) || status=1; \
-	$(FAST_MAKE) checks $(FAST_CHECK_FILES) || status=1; \
+	$(FAST_MAKE) -k checks $(FAST_CHECK_FILES) || status=1; \
 	$(FAST_MAKE) interfaces || status=1; \
 	$(FAST_MAKE) interfaces INTERFACES_SPEF=$(FAST_BUILD)/coupling/switching.spef \
 	    INTERFACES_CSV=$(FAST_BUILD)/reports/interfaces_bus.csv || status=1; \
