@@ -19,6 +19,129 @@ the output of ``make interfaces`` on that layout. Release 1.1's figures are in
 its record (``runs/release_1_1.rst``) and are given here where the chip may
 need them.
 
+The 1.3 GHz grade
+-----------------
+
+Release 2.0 is the same tile in a faster grade: ``clk`` at 1.3 GHz and
+``clk_ctl`` divided by two from it, with release 1.2's outline, pins, pin
+order, register map and function, ``ID`` version 3. It is not signed off. It
+meets the grade's clock on the tile's own wires, but with the chip's bus on
+the reserved M7 tracks it misses setup at SS by up to 9.2 ps with the bus
+quiet and 29.5 ps with it switching, and four port interfaces miss with the
+bus switching (``runs/speed_grade.rst``, ``runs/release_2_0.rst``). With the
+bus switching it meets 799 ps (1,252 MHz), and with the bus quiet 786 ps
+(1,272 MHz). At 1.3 GHz the chip must therefore route no bus over the tile's
+reserved tracks, and with the bus there the grade holds to 1,252 MHz.
+``make signoff`` writes its views into ``build/attn_tile-fast/handoff/``, in
+the same files as release 1.2's.
+
+.. list-table:: Clocks of the 1.3 GHz grade
+   :header-rows: 1
+
+   * - clock
+     - period
+     - uncertainty, setup and hold
+     - insertion at the registers, SS
+   * - ``clk``
+     - 769 ps
+     - 25 ps, 8 ps
+     - 298.5 to 335.2 ps, mean 321.0 ps
+   * - ``clk_ctl``
+     - 1,538 ps, edges 1, 2 and 5 of ``clk``
+     - 25 ps, 8 ps
+     - 312.2 to 315.8 ps, mean 314.0 ps
+   * - ``clk`` in shift mode
+     - 10,000 ps
+     - 25 ps, 8 ps
+     - as in functional mode
+
+Every port keeps the share of the period that the 1.2 GHz grade gives it.
+The slacks below are the worst over each interface's inputs and outputs on
+release 2.0's layout (``make interfaces`` in its release run), setup at SS on
+the tile's wires and with the bus switching, and hold at FF.
+
+.. list-table:: Slack at the ports, functional mode, release 2.0
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - budget (ps)
+     - setup at SS (ps)
+     - setup at SS, bus switching (ps)
+     - hold at FF (ps)
+   * - ``q_``
+     - ``clk``
+     - 347
+     - +9.6, +25.5
+     - -10.9, -19.7
+     - +27.7, +84.0
+   * - ``kv_``
+     - ``clk``
+     - 384
+     - +17.1, +31.8
+     - -5.7, -19.4
+     - +21.2, +68.8
+   * - ``desc_``
+     - ``clk``
+     - 384
+     - +13.7, +3.2
+     - +1.1, -29.5
+     - +27.3, +92.3
+   * - ``fetch_``
+     - ``clk``
+     - 384
+     - +77.2, +57.0
+     - +76.1, +36.2
+     - +27.1, +54.7
+   * - ``part_``
+     - ``clk``
+     - 305
+     - +14.1, +55.2
+     - -18.9, +32.1
+     - +26.2, +46.0
+   * - ``s_axi_``
+     - ``clk_ctl``
+     - 614
+     - +351.1, +469.9
+     - +349.6, +463.6
+     - +12.6, +59.0
+   * - ``rst_n``, ``ctl_phase``, ``scan_in``, ``scan_out``
+     - ``clk``
+     - 384
+     - +113.1, +102.2, +83.0, +70.5
+     - +110.2, +102.0, +86.0, +62.4
+     - +34.5, +37.7, +24.3, +39.8
+   * - ``ctl_rst_n``
+     - ``clk_ctl``
+     - 614
+     - +695.9
+     - +695.6
+     - +17.3
+
+The grade's power at the typical corner on the sustained workload, run at
+0.769 ns (sign-off power in the grade's release run). The logic takes 2.1%
+more energy a cycle than release 1.2's, within the grade's allowance of 10%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - one tile (mW)
+     - 64 tiles (W)
+     - release 1.2, one tile (mW)
+   * - logic
+     - 71.88
+     - 4.60
+     - 64.97
+   * - SRAMs (estimate)
+     - 131.83
+     - 8.44
+     - 127.00
+   * - total
+     - 203.71
+     - 13.04
+     - 191.97
+
 Hand-off views
 --------------
 

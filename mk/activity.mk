@@ -1,9 +1,11 @@
 include tools/activity.mk
 
 # Activity of the register groups, clock gates and SRAMs on the workload that
-# sign-off measures its power on. The sources are the patched copy of ECO 1 or
-# release 1.2 when BUILD is that release's folder, else the repository's own.
-ACTIVITY_TREE ?= $(if $(filter $(ECO_BUILD),$(BUILD)),$(ECO_TREE),$(if $(filter $(LP_BUILD),$(BUILD)),$(LP_TREE),.))
+# sign-off measures its power on. The sources are the patched copy of ECO 1,
+# release 1.2 or release 2.0 when BUILD is that release's folder, else the
+# repository's own.
+ACTIVITY_TREE ?= $(strip $(if $(filter $(ECO_BUILD),$(BUILD)),$(ECO_TREE),$(if $(filter $(LP_BUILD),$(BUILD)),$(LP_TREE), \
+    $(if $(filter $(FAST_BUILD),$(BUILD)),$(FAST_TREE),.))))
 ACTIVITY_DIR ?= $(BUILD)/power
 ACTIVITY_LOG := $(ACTIVITY_DIR)/activity.log
 ACTIVITY_CSV := $(ACTIVITY_DIR)/activity.csv
@@ -11,7 +13,7 @@ ACTIVITY_CSV := $(ACTIVITY_DIR)/activity.csv
 # The monitor binds the registers that every release has, and a file of the
 # release's own binds the PV lane's accumulators and output register.
 ACTIVITY_MONITOR ?= scripts/activity_monitor.sv
-ACTIVITY_PV_LANE ?= scripts/activity_pv_lane$(if $(filter $(abspath $(LP_TREE)),$(abspath $(ACTIVITY_TREE))),_entries).sv
+ACTIVITY_PV_LANE ?= scripts/activity_pv_lane$(if $(filter $(abspath $(LP_TREE) $(FAST_TREE)),$(abspath $(ACTIVITY_TREE))),_entries).sv
 ACTIVITY_MONITORS = $(ACTIVITY_MONITOR) $(ACTIVITY_PV_LANE)
 ACTIVITY_THREADS ?= 4
 ACTIVITY_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(ACTIVITY_TREE)/design.json"))["clocks"][0]["period_ns"])')
