@@ -1,6 +1,11 @@
 include = "signoff/attn_tile-fast.limits.toml"
 design = "build/attn_tile-fast/design.json"
 
+# The constraint audit of the flat tile at 0.769 ns did not finish within the
+# default 60 minutes in a run that shared the machine, so every tool gets
+# twice the default time.
+patience = 6
+
 [files]
 synth = "build/attn_tile-fast/synth/attn_tile.v"
 def = "build/attn_tile-fast/7_final.def"
