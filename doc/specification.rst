@@ -473,11 +473,12 @@ Budgets
      - 0.833 ns at SS with 25 ps setup and 8 ps hold uncertainty, 5% OCV, 10%
        on the typical-only SRAM views, hold also at FF
    * - port delays
-     - q_ 375 ps, kv_ 415, desc_ and fetch_ 415, part_ 330, s_axi_ 665 on
-       clk_ctl, each way
+     - ``q_`` 375 ps, ``kv_`` 415, ``desc_`` and ``fetch_`` 415, ``part_`` 330,
+       ``s_axi_`` 665 on ``clk_ctl``, each way
    * - 1.3 GHz grade
-     - 0.769 ns, and port delays q_ 347 ps, kv_, desc_, fetch_ and the south
-       ports 384, part_ 305, s_axi_ and ctl_rst_n 614 on clk_ctl
+     - 0.769 ns, and port delays ``q_`` 347 ps, ``kv_``, ``desc_``, ``fetch_``
+       and the south ports 384, ``part_`` 305, ``s_axi_`` and ``ctl_rst_n`` 614
+       on ``clk_ctl``
    * - cell mix
      - SLVT at most 25% of cells
    * - static drop

@@ -202,6 +202,78 @@ below the table give the paths, causes and fixes.
      - 
      - 0 router violations; own run over 703 windows: 508,811 markers, all in stock rules
      - 21,249
+   * - 1.3 GHz: release 1.2's layout timed at 0.769 ns, sign-off's extraction
+     - cc0a051
+     - timing table only
+     - -41.0 (753 endpoints; met at 810 ps)
+     - -6,078.5
+     - +35.9 (SS)
+     - 
+     - 
+     - 21,249
+   * - 1.3 GHz: synthesis and repair to 0.769 ns (released settings)
+     - 9130684 (worktree)
+     - GDS, own checks, coupling cases
+     - +3.2 (bus: -9.2 quiet, -29.5 switching, -28.5 sped up)
+     - 0 (bus switching: -1,532.4)
+     - +11.9
+     - 3,136 edges over the adjusted capacity, 0 over real capacity
+     - 0 router violations
+     - 21,707
+   * - 1.3 GHz trial: sizing priced at 10% of area a 1% of period
+     - 9130684 (worktree)
+     - final stage
+     - -20.8
+     - -461.0
+     - 
+     - 
+     - 
+     - 
+   * - 1.3 GHz trial: the same and high repair effort
+     - 9130684 (worktree)
+     - final stage, coupling cases
+     - -4.3 (bus: -6.8 quiet, -29.4 switching, -28.4 sped up)
+     - -6.1 (bus switching: -327.7)
+     - 
+     - 
+     - 
+     - 
+   * - 1.3 GHz trial: high effort, routed repair priced at 20
+     - 9130684 (worktree)
+     - final stage, coupling cases
+     - -5.3 (bus: -16.4 quiet, -48.4 switching, -52.5 sped up)
+     - -5.3
+     - 
+     - 
+     - 
+     - 
+   * - 1.3 GHz trial: M7 global-route adjustment 0.7
+     - 9130684 (worktree)
+     - final stage, coupling cases
+     - -21.8 at global route (bus: -46.0 switching, -46.4 sped up)
+     - -62.1 at global route
+     - 
+     - 
+     - 
+     - 
+   * - 1.3 GHz trial: M7 adjustment 0.7 and high effort
+     - 9130684 (worktree)
+     - final stage, coupling cases
+     - +3.4 (bus: -15.4 quiet, -33.5 switching, -39.1 sped up)
+     - 0 (bus switching: -913.1)
+     - 
+     - 
+     - 
+     - 
+   * - release 2.0, 1.3 GHz, clean clone, release bars
+     - 10ce81e
+     - GDS, hand-off views and manifest, sign-off SIGNOFF PASS with the record compared, own checks (coupling setup cases fail, listed), design rules over every window
+     - +10.8 (bus: -9.2 quiet, -29.5 switching, -28.5 sped up)
+     - 0
+     - +9.8
+     - 
+     - 0 router violations; own run over 703 windows: 505,939 markers, all in stock rules
+     - 21,707
 
 Records
 -------
@@ -222,3 +294,5 @@ Records
 * `Release 1.1 <release_1_1.rst>`_
 * `Power of release 1.1 and the measures of release 1.2 <power.rst>`_
 * `Release 1.2 <release_1_2.rst>`_
+* `Speed grade: release 1.2 at 0.769 ns and the measures of release 2.0 <speed_grade.rst>`_
+* `Release 2.0 <release_2_0.rst>`_
