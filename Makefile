@@ -255,6 +255,7 @@ include mk/ir.mk
 include mk/eco.mk
 include mk/lp.mk
 include mk/fast.mk
+include mk/bus_paths.mk
 include mk/drc.mk
 include mk/formal.mk
 include mk/activity.mk

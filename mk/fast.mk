@@ -1,14 +1,16 @@
-# Release 2.0, the 1.3 GHz speed grade. Its sources are release 1.2's with the
-# patches of fast/ on top, and its constraints are the grade's. The tile is
-# implemented again from synthesis by the released flow, on release 1.2's
-# outline, pins, SRAM places and lane bands, in a build folder of its own.
+# The 1.3 GHz speed grade. Its sources are release 1.2's with the patches of
+# fast/ (release 2.0) and of fast-rtl/ (release 2.1) on top, and its
+# constraints are the grade's. The tile is implemented again from synthesis by
+# the released flow, on release 1.2's outline, pins, SRAM places and lane
+# bands, in a build folder of its own.
 FAST := fast
 FAST_NAME := $(DESIGN)-$(FAST)
 FAST_BUILD := build/$(FAST_NAME)
 FAST_STAMPS := $(FAST_BUILD)/stamps
 FAST_TREE := $(FAST_BUILD)/tree
 FAST_DESIGN_JSON := $(FAST_BUILD)/design.json
-FAST_PATCHES := $(LP_PATCHES) $(sort $(wildcard fast/*.patch))
+FAST_2_0_PATCHES := $(LP_PATCHES) $(sort $(wildcard fast/*.patch))
+FAST_PATCHES := $(FAST_2_0_PATCHES) $(sort $(wildcard fast-rtl/*.patch))
 FAST_RTL_FILES := $(addprefix $(FAST_TREE)/,$(RTL_FILES))
 FAST_SDC := constraints/fast/func.sdc
 
@@ -139,10 +141,70 @@ ci-grade: fast-route
 	$(MAKE) check-perf-skips check-perf-skips-faults FORMAL_TREE=$(FAST_TREE) FORMAL_DIR=$(FAST_BUILD)/formal
 	$(FAST_MAKE) equiv
 
+# Release 2.0, the grade without the RTL changes of fast-rtl/, in a build
+# folder of its own. It is outside CI and the release run.
+FAST_2_0_BUILD := build/$(DESIGN)-fast-2.0
+FAST_2_0_TREE := $(FAST_2_0_BUILD)/tree
+FAST_2_0_DESIGN_JSON := $(FAST_2_0_BUILD)/design.json
+FAST_2_0_MAKE = $(FAST_MAKE) BUILD=$(FAST_2_0_BUILD) RTL_FILES="$(addprefix $(FAST_2_0_TREE)/,$(RTL_FILES))" \
+    CONTRACTS="cd $(FAST_2_0_TREE) && python3 tb/run_contracts.py --jobs $(THREADS)"
+
+$(FAST_2_0_BUILD)/stamps/tree.sha256: $(ECO_COPIED_FILES) $(FAST_2_0_PATCHES) scripts/eco_tree.py FORCE
+	@scripts/stage_hash.py $@ $(ECO_COPIED_FILES) $(FAST_2_0_PATCHES) scripts/eco_tree.py
+
+$(FAST_2_0_DESIGN_JSON): $(FAST_2_0_BUILD)/stamps/tree.sha256
+	python3 scripts/eco_tree.py $(FAST_2_0_TREE) $@ $(FAST_2_0_PATCHES) $(addprefix --copy ,$(ECO_COPIED))
+
+release-2.0-tree: $(FAST_2_0_DESIGN_JSON)
+
+release-2.0: release-2.0-tree
+	$(FAST_2_0_MAKE) handoff
+
+# Every port of release 2.1 against release 2.0, cycle by cycle, in every
+# bench run.
+PORT_TRACE = python3 scripts/port_trace.py --jobs $(THREADS) --id-change 0x41540320:0x41540420
+
+port-trace: fast-tree release-2.0-tree
+	$(PORT_TRACE) --before $(FAST_2_0_TREE) --after $(FAST_TREE) --build $(abspath $(FAST_BUILD))/port_trace
+
+# Damaged copies of the grade's RTL, on which the port trace must differ.
+check-port-trace-faults: fast-tree release-2.0-tree
+	@mkdir -p $(FAST_BUILD)/faults
+	@for fault in tests/cases/checks/port_trace/*.sed; do \
+	    module=$$(sed -n 's/^# module: //p' $$fault); \
+	    expect=$$(sed -n 's/^# expect: //p' $$fault); \
+	    name=$(abspath $(FAST_BUILD))/faults/port_trace_$$(basename $$fault .sed); \
+	    rm -rf $$name; mkdir -p $$name; cp -a $(FAST_TREE) $$name/tree; \
+	    sed -f $$fault $(FAST_TREE)/rtl/$$module.sv > $$name/tree/rtl/$$module.sv; \
+	    if cmp -s $(FAST_TREE)/rtl/$$module.sv $$name/tree/rtl/$$module.sv; then echo "$$fault changes nothing"; exit 1; fi; \
+	    if $(PORT_TRACE) --before $(FAST_2_0_TREE) --after $$name/tree --build $$name/run > $$name.log 2>&1; \
+	    then echo "$$fault: not caught"; exit 1; fi; \
+	    grep -q "$$expect" $$name.log || { tail -3 $$name.log; echo "$$fault: not caught as expected"; exit 1; }; \
+	    echo "$$fault: $$(grep -m1 "$$expect" $$name.log)"; \
+	done
+
+# The accumulator split's assertions, on a copy of the grade's RTL damaged
+# by each case.
+check-pv-split-faults: fast-tree
+	@mkdir -p $(FAST_BUILD)/faults
+	@for fault in tests/cases/checks/pv_split/*.sed; do \
+	    module=$$(sed -n 's/^# module: //p' $$fault); \
+	    expect=$$(sed -n 's/^# expect: //p' $$fault); \
+	    name=$(abspath $(FAST_BUILD))/faults/pv_split_$$(basename $$fault .sed); \
+	    rm -rf $$name; mkdir -p $$name; cp -r $(FAST_TREE)/rtl $$name/; \
+	    sed -f $$fault $(FAST_TREE)/rtl/$$module.sv > $$name/rtl/$$module.sv; \
+	    if cmp -s $(FAST_TREE)/rtl/$$module.sv $$name/rtl/$$module.sv; then echo "$$fault changes nothing"; exit 1; fi; \
+	    (cd $(FAST_TREE) && python3 tb/run_contracts.py --jobs $(THREADS) --only formats \
+	        --build $$name/run --rtl-root $$name) > $$name.log 2>&1 \
+	        && { echo "$$fault: not caught"; exit 1; }; \
+	    grep -q "Assertion failed.*$$expect" $$name/run/*.log || { tail -1 $$name.log; echo "$$fault: not caught by its assertion"; exit 1; }; \
+	    echo "$$fault: $$(grep -h -m1 'Assertion failed' $$name/run/*.log)"; \
+	done
+
 # any other target of the flow in the grade's build, such as fast-check-coupling
 fast-%: fast-tree
 	$(FAST_MAKE) $* $(FAST_CHECK_FILES)
 
 endif
 
-.PHONY: speed-grade-bus cell-sources check-cell-sources-faults ci-grade speed-grade speed-grade-1.2 fast-tree fast-synth fast-place fast-cts fast-route fast fast-handoff fast-checks fast-signoff
+.PHONY: release-2.0-tree release-2.0 port-trace check-port-trace-faults check-pv-split-faults speed-grade-bus cell-sources check-cell-sources-faults ci-grade speed-grade speed-grade-1.2 fast-tree fast-synth fast-place fast-cts fast-route fast fast-handoff fast-checks fast-signoff
