@@ -241,6 +241,19 @@ one-hot selector. The contract testbench checks in every lane and every
 bench run that p reaches the PV lane registers 23 cycles after the read of
 rank 0 of its key.
 
+From release 2.1 the update of rank ``c`` takes two cycles. In cycle
+``4j + 23 + c``, beside the product, the accumulator of rank ``c`` is read
+through a selector on the rank count, shifted right by the key's ``k`` (or
+replaced by zero for a row's first key) and registered. In cycle
+``4j + 24 + c`` the product is added and the accumulator is written, the same
+cycle as in the one-cycle form. The accumulator's previous write was in cycle
+``4j + 20 + c``, and the drain copies the four accumulators one cycle after
+rank 3's write of the row's last key, so the early read and the drain see the
+values of the one-cycle form. Assertions in the lane check in every bench run
+that each write follows its read by exactly one cycle, that no accumulator is
+written or read again between the two, and that no drain falls in the update
+cycle of a row's last key.
+
 At LANES = 16, which is not built, the reads of a key take 8 cycles (the A and
 B words of a rank in turn), the lane sum ends in cycle 11, the carry-propagate
 add folds into the conversion (12 and 13) and the broadcast takes one cycle, so
@@ -340,6 +353,14 @@ Rows run back to back: the first read of a row follows the last read of the
 previous row in the next cycle, across block and group boundaries, whenever
 the next block is filled and a drain bank is free. A row may start while at
 most one earlier row is not yet drained.
+
+A computed block whose last fill beat is taken after every earlier partial has
+been sent, and three or more cycles after the fill beat before it, finds the
+lanes idle and the write staging empty. That beat is written in the next
+cycle, the block's first row starts in the first key slot after the fill is
+seen done, and its first partial beat leaves 545 to 548 cycles after the last
+fill beat, by the slot phase. Releases 1.2, 2.0 and 2.1 have the same
+latency.
 
 Throughput
 ~~~~~~~~~~

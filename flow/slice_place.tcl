@@ -14,13 +14,15 @@ lassign [lane_array $block] band_x0 band_width band_y0 band_y1
 # Buses are listed from north to south in the order of the data flow: operands
 # under the macros, the QK pipeline down to the lane sum, which goes south to
 # the reduction, and the PV operands, products and accumulators beside it, with
-# the drain banks in a column of their own.
+# the drain banks in a column of their own. The rescaled accumulator of the
+# two-cycle update has no room in the accumulators' column, so it stands at the
+# south end of the drain column, level with them.
 set columns {
     {0.10 qk {k_operand load_valid load_word load_byte q_active q_bank0 q_bank1
               stage_valid stage_first stage_rank* product aligned lane_sum}}
     {0.42 pv {v_operand key_* rank p_operand shift_operand product_negative product
-              update_* accumulator}}
-    {0.74 pv {drain_load drain_index output_load drain drain_data}}
+              update_first update_last update_select update_shift update_valid accumulator}}
+    {0.74 pv {drain_load drain_index output_load drain drain_data update_rescaled}}
 }
 
 # lane registers by lane, column and bus
