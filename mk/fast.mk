@@ -183,22 +183,22 @@ check-port-trace-faults: fast-tree release-2.0-tree
 	    echo "$$fault: $$(grep -m1 "$$expect" $$name.log)"; \
 	done
 
-# The accumulator split's assertions, on a copy of the grade's RTL damaged
-# by each case.
-check-pv-split-faults: fast-tree
+# The grade's own assertions and contract checkers, on a copy of its RTL
+# damaged by each case.
+check-grade-contracts-faults: fast-tree
 	@mkdir -p $(FAST_BUILD)/faults
-	@for fault in tests/cases/checks/pv_split/*.sed; do \
+	@for fault in tests/cases/checks/grade_contracts/*.sed; do \
 	    module=$$(sed -n 's/^# module: //p' $$fault); \
 	    expect=$$(sed -n 's/^# expect: //p' $$fault); \
-	    name=$(abspath $(FAST_BUILD))/faults/pv_split_$$(basename $$fault .sed); \
+	    name=$(abspath $(FAST_BUILD))/faults/grade_contracts_$$(basename $$fault .sed); \
 	    rm -rf $$name; mkdir -p $$name; cp -r $(FAST_TREE)/rtl $$name/; \
 	    sed -f $$fault $(FAST_TREE)/rtl/$$module.sv > $$name/rtl/$$module.sv; \
 	    if cmp -s $(FAST_TREE)/rtl/$$module.sv $$name/rtl/$$module.sv; then echo "$$fault changes nothing"; exit 1; fi; \
-	    (cd $(FAST_TREE) && python3 tb/run_contracts.py --jobs $(THREADS) --only formats \
+	    (cd $(FAST_TREE) && python3 tb/run_contracts.py --jobs $(THREADS) \
 	        --build $$name/run --rtl-root $$name) > $$name.log 2>&1 \
 	        && { echo "$$fault: not caught"; exit 1; }; \
-	    grep -q "Assertion failed.*$$expect" $$name/run/*.log || { tail -1 $$name.log; echo "$$fault: not caught by its assertion"; exit 1; }; \
-	    echo "$$fault: $$(grep -h -m1 'Assertion failed' $$name/run/*.log)"; \
+	    grep -q "$$expect" $$name/run/*.log || { tail -1 $$name.log; echo "$$fault: not caught by its check"; exit 1; }; \
+	    echo "$$fault: $$(grep -h -m1 "$$expect" $$name/run/*.log)"; \
 	done
 
 # any other target of the flow in the grade's build, such as fast-check-coupling
@@ -207,4 +207,4 @@ fast-%: fast-tree
 
 endif
 
-.PHONY: release-2.0-tree release-2.0 port-trace check-port-trace-faults check-pv-split-faults speed-grade-bus cell-sources check-cell-sources-faults ci-grade speed-grade speed-grade-1.2 fast-tree fast-synth fast-place fast-cts fast-route fast fast-handoff fast-checks fast-signoff
+.PHONY: release-2.0-tree release-2.0 port-trace check-port-trace-faults check-grade-contracts-faults speed-grade-bus cell-sources check-cell-sources-faults ci-grade speed-grade speed-grade-1.2 fast-tree fast-synth fast-place fast-cts fast-route fast fast-handoff fast-checks fast-signoff
