@@ -81,6 +81,11 @@ unchanged until the beat moves, except in reset. The AXI4-Lite port is on
 rising edge is the ``clk`` edge that ends the cycle after the one in which
 ``ctl_phase`` was high, since the phase is registered once.
 
+From release 2.1 ``q_ready``, ``desc_ready`` and ``kv_ready`` come from
+registers at their pins. ``q_ready`` is the OR of two such registers, the one
+for header beats gated by ``CTRL.enable``. Each pin equals release 2.0's in
+every cycle, and no valid, ready or latency rule changes.
+
 Query stream
 ------------
 
@@ -195,10 +200,11 @@ has no effect. Every other access answers OKAY, and a write to a read-only
 register changes nothing.
 
 The table gives the map of release 1.2. Release 2.0, the 1.3 GHz grade, has
-the same map with ``ID`` version 3 (0x41540320), and release 1.1 with ``ID``
-version 1 (0x41540120). Release 1.0 has no ``PERF_SKIPS``
-and its ``ID`` gives version 0 (0x41540020), so it answers 0x020 as an
-unmapped address: a read returns 0 with SLVERR, and a write answers SLVERR.
+the same map with ``ID`` version 3 (0x41540320), release 2.1 with ``ID``
+version 4 (0x41540420), and release 1.1 with ``ID`` version 1 (0x41540120).
+Release 1.0 has no ``PERF_SKIPS`` and its ``ID`` gives version 0 (0x41540020),
+so it answers 0x020 as an unmapped address: a read returns 0 with SLVERR, and a
+write answers SLVERR.
 
 .. list-table::
    :header-rows: 1

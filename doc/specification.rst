@@ -262,7 +262,9 @@ p reaches the lanes in cycle 24.
 Row parameters travel with the row's first key. The row's start distance
 ``D + r`` and the shift ``s`` are loaded into softmax_unit when that key reaches
 the bias stage, so a change of ``SHIFT`` or of the group between rows never
-applies to keys of an earlier row.
+applies to keys of an earlier row. From release 2.1 softmax_unit registers
+them from the scheduler's issue of that key, at the edge at which score_reduce
+registered them before, and holds them until the next row's first issue.
 
 Data paths
 ----------
@@ -395,9 +397,12 @@ query double buffer, the drain banks, the fill staging, the descriptor queue,
 and the lane pipelines while no key is in flight. Release 1.2 adds a gate for
 each PV accumulator, open in its rank's cycle of a key, and one for each
 lane's drain output register, open in the cycle after the drain bank or the
-drain index changes. Every clock gate is open
-while its domain's reset is active, so that a synchronous reset reaches gated
-registers.
+drain index changes. Release 2.1 adds a gate for the partial header register
+in partial_out, open while a header is ready to be loaded. It also opens the
+fill staging gate of the slot that takes the next beat in every cycle in which
+``kv_ready`` is high, not only with a beat, so that the enable comes from
+registers. Every clock gate is open while its domain's reset is active, so
+that a synchronous reset reaches gated registers.
 
 Resets
 ~~~~~~

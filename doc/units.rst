@@ -41,6 +41,12 @@ Every clock gate is a ``clock_gate`` instance with ports ``clk``, ``enable``,
 through one register, ``rst_core``, and the control reset through one register
 on ``clk_ctl``, ``rst_ctl``. Both are active high inside the tile.
 
+From release 2.1 ``tile_sched``, ``q_buffer`` and ``kv_buffer`` also take the
+reset pin ``rst_n``, from which ``rst_core`` is registered, so that
+``desc_ready``, ``q_ready`` and ``kv_ready`` can be loaded a cycle ahead, reset
+included. ``partial_out`` takes ``scan_en`` for the clock gate of its header
+register.
+
 Read issue
 ----------
 
@@ -106,6 +112,13 @@ mux select is registered beside the macros.
 ``softmax_unit`` carry the issue fields down their own control pipelines,
 with a registered copy of the control in every slice.
 
+From release 2.1 ``softmax_unit`` takes ``issue_valid``, ``issue_rank``,
+``issue_first``, ``issue_distance`` and ``issue_shift`` from the scheduler. It
+registers the row's start distance and shift (``bias_start_distance``,
+``bias_start_shift``) at the issue of rank 0 of the row's first key, the edge
+at which ``score_reduce`` registered them before, and holds them until the next
+row's. ``score_reduce`` no longer takes ``issue_distance`` or ``issue_shift``.
+
 Query load
 ----------
 
@@ -153,7 +166,8 @@ Score and p
      - ``score_reduce`` to ``softmax_unit``
      - 32, 1
      - FP32 score valid in cycle 14, with the key's first and last flags and
-       row fields carried alongside
+       row fields carried alongside. From release 2.1 the row fields are not
+       carried.
    * - ``p``, ``shift``, ``p_valid``, ``p_first``, ``p_last``
      - ``softmax_unit`` to every ``pv_lane``
      - 16, 6, 1, 1, 1
@@ -167,6 +181,12 @@ Score and p
 ``p_first`` marks key 0 of a row: the lane clears its accumulators before
 adding. ``p_last`` marks key 127: the lane moves each accumulator into its
 drain bank after the key's update.
+
+From release 2.1 the update of rank ``c`` takes two cycles, as the
+specification's pipeline section gives. The lane reads its accumulator in cycle
+``23 + c`` and shifts it by ``shift``, or replaces it by zero when ``p_first``
+is set, and adds the product and writes the accumulator in cycle ``24 + c`` as
+before.
 
 Drain
 -----
@@ -233,20 +253,44 @@ Groups and fill
      - meaning
    * - ``header_allow``
      - ``tile_sched`` to ``q_buffer``
-     - a context slot is free and ``CTRL.enable`` is set
+     - a context slot is free and ``CTRL.enable`` is set (up to release 2.0)
+   * - ``header_room_next``
+     - ``tile_sched`` to ``q_buffer``
+     - From release 2.1, a context slot is free in the next cycle (not
+       registered)
+   * - ``header_ready``
+     - ``q_buffer`` to ``tile_sched``
+     - From release 2.1, a header may be taken if ``CTRL.enable`` is set.
+       ``tile_sched`` loads the free slot's header fields, ``SHIFT`` and
+       ``MARGIN`` in every cycle in which it is high, so the slot keeps those
+       of the cycle in which the header is taken.
    * - ``header_take``, ``header_rows``, ``header_kexp``, ``header_tag``
      - ``q_buffer`` to ``tile_sched``
      - a header was accepted, with its fields; ``tile_sched`` samples
        ``SHIFT`` and ``MARGIN`` in the same cycle
    * - ``row_free``
      - ``tile_sched`` to ``q_buffer``
-     - 16 bits, row ``r`` of the query macro may be written
+     - 16 bits, row ``r`` of the query macro may be written (up to release
+       2.0)
+   * - ``write_row``
+     - ``q_buffer`` to ``tile_sched``
+     - From release 2.1, the row that ``q_buffer`` writes or waits to write
+   * - ``row_free_next``, ``following_row_free_next``,
+       ``first_row_free_next``
+     - ``tile_sched`` to ``q_buffer``
+     - From release 2.1, row ``write_row``, row ``write_row + 1`` and row 0 of
+       the query macro may be written in the next cycle, the last for a header
+       taken in this cycle (not registered)
    * - ``rows_done``, ``rows_norm``
      - ``q_buffer`` to ``tile_sched``
      - the last row of the group has been written, with the group's norm
    * - ``q_read_request``, ``q_read_row``, ``q_read_done``
      - between ``tile_sched`` and ``q_buffer``
      - load a row into the slices' free query bank
+   * - ``q_read_next``
+     - ``tile_sched`` to ``q_buffer``
+     - From release 2.1, a load is requested in this cycle, so
+       ``q_read_request`` is high in the next (not registered)
    * - ``fill_push``, ``fill_buffer``
      - ``tile_sched`` to ``kv_buffer``
      - a fetch request moved, for this buffer half
@@ -260,4 +304,6 @@ Groups and fill
 ``tile_sched`` also holds ``STATUS``, the performance counters and the
 descriptor queue, and drives ``fetch_``. ``axil_regs`` gives ``enable``,
 ``shift`` and ``margin`` to the core, and takes ``STATUS`` and the counters
-back, all as synchronous crossings timed at one core period.
+back, all as synchronous crossings timed at one core period. From release 2.1
+``enable`` goes to ``q_buffer``, which gates the header ready with it at the
+``q_ready`` pin, and ``tile_sched`` no longer takes it.

@@ -198,7 +198,7 @@ check-grade-contracts-faults: fast-tree
 	        --build $$name/run --rtl-root $$name) > $$name.log 2>&1 \
 	        && { echo "$$fault: not caught"; exit 1; }; \
 	    grep -q "$$expect" $$name/run/*.log || { tail -1 $$name.log; echo "$$fault: not caught by its check"; exit 1; }; \
-	    echo "$$fault: $$(grep -h -m1 "$$expect" $$name/run/*.log)"; \
+	    echo "$$fault: $$(cat $$name/run/*.log | grep -m1 "$$expect")"; \
 	done
 
 # any other target of the flow in the grade's build, such as fast-check-coupling

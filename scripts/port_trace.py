@@ -10,6 +10,8 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+TRACE_MODULE = Path(__file__).resolve().parent / "port_trace.sv"
+
 RUN_SECONDS = 120
 ID_LINE = re.compile(r"(localparam\s+logic\s*\[31:0\]\s*ID_VALUE\s*=\s*)32'h([0-9A-Fa-f_]+)")
 VALUE = re.compile(r"[0-9a-fxzXZ]+")
@@ -53,6 +55,7 @@ def build_bench(tree, folder, design, bench, cell_model, jobs):
     sources = sorted(str(path) for path in (tree / "rtl/models").glob("*.sv"))
     sources += [str(tree / name) for name in design["files"]]
     sources += [str(folder / name) for name in bench["files"]]
+    sources += [str(TRACE_MODULE)]
     for name in [str(cell_model)] + sources:
         if not Path(name).is_file():
             return f"{name} does not exist"
