@@ -98,14 +98,14 @@ speed-grade-1.2: lp
 	$(call speed_grade,release_1_2,$(LP_BUILD),$(SPEED_GRADE_1_2_SPEF))
 
 speed-grade: fast
-	$(call speed_grade,release_2_0,$(FAST_BUILD),$(SPEED_GRADE_SPEF),--before $(SPEED_GRADE_DIR)/release_1_2.tsv)
+	$(call speed_grade,release_2_1,$(FAST_BUILD),$(SPEED_GRADE_SPEF),--before $(SPEED_GRADE_DIR)/release_1_2.tsv)
 
 # the grade's layout with the chip's bus switching, as the coupling check's
-# speedup case times it
+# speedup case times it, against release 2.0's from make bus-paths
 speed-grade-bus: fast
 	$(FAST_MAKE) coupling
-	$(call speed_grade,release_2_0_bus,$(FAST_BUILD),$(FAST_BUILD)/coupling/switching.spef,--before \
-	    $(SPEED_GRADE_DIR)/release_2_0.tsv,SPEF_EARLY=$(FAST_BUILD)/coupling/speedup.spef)
+	$(call speed_grade,release_2_1_bus,$(FAST_BUILD),$(FAST_BUILD)/coupling/switching.spef,--before \
+	    $(SPEED_GRADE_DIR)/release_2_0_bus.tsv,SPEF_EARLY=$(FAST_BUILD)/coupling/speedup.spef)
 
 # Cells of release 1.2's and the grade's routed netlists by source and by
 # unit, with the SLVT cells among them, and a damaged netlist that must stop

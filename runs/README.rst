@@ -274,6 +274,24 @@ below the table give the paths, causes and fixes.
      - 
      - 0 router violations; own run over 703 windows: 505,939 markers, all in stock rules
      - 21,707
+   * - 1.3 GHz trial: PV accumulate over two cycles alone
+     - aac87fb (own folder)
+     - final stage, coupling cases, interface timing with the bus switching
+     - +15.1 (bus: +12.0 quiet, +8.1 switching, +8.4 sped up)
+     - 0
+     - +11.6
+     - 
+     - 0 router violations
+     - 
+   * - release 2.1 layout, every RTL measure
+     - bba51f4
+     - final stage, coupling cases, interface timing with the bus switching
+     - +14.3 (bus: +11.1 quiet, +6.6 switching, +3.8 sped up)
+     - 0
+     - +10.7
+     - 
+     - 0 router violations
+     - 
 
 Records
 -------
@@ -294,5 +312,5 @@ Records
 * `Release 1.1 <release_1_1.rst>`_
 * `Power of release 1.1 and the measures of release 1.2 <power.rst>`_
 * `Release 1.2 <release_1_2.rst>`_
-* `Speed grade: release 1.2 at 0.769 ns and the measures of release 2.0 <speed_grade.rst>`_
+* `Speed grade: release 1.2 at 0.769 ns, the bus's cost and the measures of releases 2.0 and 2.1 <speed_grade.rst>`_
 * `Release 2.0 <release_2_0.rst>`_

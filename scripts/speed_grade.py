@@ -35,7 +35,7 @@ STAGES = [
     ("21 to 22, broadcast", r"u_softmax\.(p\[|p_|shift|hold|fresh|running_sum|row_)|u_pv\.(p_operand|shift_operand)"),
     ("V read and v register", r"u_kv_buffer\.(delay_|g_rank\[\d\]\.g_half\[\d\]\.u_v\.)|u_pv\.v_operand"),
     ("PV product", r"u_pv\.product"),
-    ("PV accumulate", r"u_pv\.accumulator"),
+    ("PV accumulate", r"u_pv\.(accumulator|update_rescaled)"),
     ("lane control", r"u_qk\.(stage_|q_active|load_)|u_pv\.(update_|key_|rank|drain_load|drain_index|output_load)|u_reduce\.key_|u_softmax\.(stage_|key_)"),
     ("query load and norm", r"u_q_buffer\.|u_qk\.q_bank"),
     ("bound test and scheduling", r"u_sched\."),
