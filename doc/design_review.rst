@@ -304,3 +304,157 @@ began.
      - low
      - The job names the headroom.
      - CI and release floorplan check of release 2.0: 70.78%
+
+Review of release 2.1
+---------------------
+
+The job of release 2.1 was reviewed from the requirements, its description,
+release 2.0's repository and the bench lock before it began. The review
+confirmed that ``q_ready``, ``desc_ready`` and ``kv_ready`` were driven
+through logic, that ``part_ready`` reached the 256-bit partial data register,
+and that each PV accumulator is written once per key. Each finding was fixed
+in the job before the work began. The release 2.0 record adds a finding of its
+own (G6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A ready register loaded with what the pin shows today is a cycle late.
+       ``q_ready`` is then high in the first cycle of the registered reset,
+       which the stream monitor fails, a 17th descriptor is taken into a full
+       queue and overwrites the head, and a row beat is taken in the cycle the
+       read starts and lands at the read's address.
+     - high
+     - A ready register loads the value that release 2.0's pin would show in
+       the next cycle, from the next state and from ``rst_n`` ahead of its
+       register. A ready may fall a cycle early but never rise early, and the
+       interface specification states any such case.
+     - ``make port-trace``: every port equal to release 2.0's in every cycle
+       of the 12 bench runs
+   * - G2
+     - The bus wires are added only after detailed routing. Release 2.0's
+       priced sizing read +2.5 ps at global route but -29.4 ps routed with the
+       bus switching, so a measure judged at placement or global route can
+       look closed when it is not.
+     - high
+     - Each measure is judged on its routed layout in the coupling cases and
+       in the interface timing with the bus switching.
+     - *Speed grade*, Release 2.1
+   * - G3
+     - A goal on synthesized cells derived anew from release 2.0 plus 10%
+       would give about 132,700 and relax the 125,699 already set.
+     - high
+     - The goal stays 125,699, release 1.2's count plus 10%.
+     - the ``synth_cells`` goal of ``signoff/attn_tile-fast.toml``
+   * - G4
+     - Three measures on three other lines satisfy "three attempts" while the
+       quiet case, made of two PV accumulator endpoints, is never attacked.
+     - high
+     - A miss stays listed only after three measures against its own lines.
+       For the quiet case and the switching case's largest group the PV
+       accumulate split is one of them.
+     - the PV accumulate split of release 2.1; *Speed grade*, Release 2.1
+   * - G5
+     - The fill to partial latency (545 to 548 cycles) was taken by the bench
+       from the RTL and not stated in the specification, so a moved latency
+       had no stated figure. Spending the spare cycle of K read to p makes it
+       546 to 549 and fails the locked ``fill_gaps`` check.
+     - medium
+     - The specification states the fill to partial latency. The spare cycle
+       may be spent only inside the K read to p pipeline.
+     - the specification's Descriptors and fetches; release 2.1 spends no
+       cycle, and the bench's ``fill_gaps`` run passes
+   * - G6
+     - Release 2.0's three attempts were all in the layout, while the quiet
+       case's misses and most of the switching case's sit in logic that the
+       RTL decides (the PV accumulate loop, the query norm, ready outputs
+       through logic).
+     - high
+     - Release 2.1's measures are in the RTL, each against a line of the
+       table.
+     - *Speed grade*, Release 2.1
+
+Review of the release 2.1 RTL change
+------------------------------------
+
+The RTL change was reviewed from the requirements, the specification and
+release 2.0's RTL, with the plan and then each patch as it was written. The
+review worked back-to-back keys and rows, a row's last key and the drain, a
+reset in each cycle of a transfer, a full descriptor queue, ``CTRL.enable``
+around a header, ``part_ready`` stalls, a fill ending during a read and the
+first cycle after each reset through the patches, and ran a side-by-side
+comparison of release 2.0 and the changed RTL on random inputs with random
+resets, every output compared in every cycle (four or more seeds of 100,000
+to 300,000 cycles each, and a 4-cycle core reset at each of 2,401 cycles). It
+found no port that differs from release 2.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The four-state run holds the reset unknown for its first cycles. The
+       accumulator split's assertions, plain expressions rather than
+       implications, then fail at the first three edges, and the simulator
+       exits with 224 errors although the run prints XPROP PASS.
+     - medium
+     - The assertions are disabled while the reset is not 0.
+     - ``make fast-check-xprop``: XPROP PASS, exit 0
+   * - H2
+     - The activity monitor of the power tables binds registers that release
+       2.1 removes (``update_shift``, ``half_sum``, ``stage5_sum``), counts
+       ``part_data`` as a register although it is now a selector's output,
+       and leaves out the new registers.
+     - medium
+     - Not fixed. The tables (``make power-table``) are not built for release
+       2.1, and its power comes from sign-off and the project's estimate.
+     - open, listed in the README
+   * - H3
+     - A ready register loaded from the next state and ``rst_n`` alone cannot
+       follow ``CTRL.enable``, which AXI writes change: ``q_ready`` then rises
+       a cycle late and a header is taken after ``CTRL`` clears ``enable``.
+     - low
+     - ``q_ready`` is the OR of two registers with the header one gated by
+       ``CTRL.enable`` at the pin, as the interface specification states.
+     - ``make port-trace``: 12 of 12 runs equal
+   * - H4
+     - Two damaged-copy cases no longer change release 2.1's sources: the
+       port trace case and the contract case that swaps the halves of a fill
+       beat.
+     - low
+     - The port trace case damages release 2.1's output register. The
+       contract case runs on release 1.0's sources, as before, and has no
+       release 2.1 form.
+     - ``make check-port-trace-faults``
+   * - H5
+     - Two of the split's four assertions were never seen to fail, and one
+       restates the other two.
+     - low
+     - The restating one is removed, and a damaged copy trips each of the
+       others.
+     - ``make check-grade-contracts-faults``
+   * - H6
+     - The partial unit's single-result assertion was loosened without a case
+       that needs it.
+     - low
+     - The original assertion is kept. It holds in every contract run.
+     - ``make fast-check-contracts``
+   * - H7
+     - ``ID`` reads version 4, so ``s_axi_rdata`` differs from release 2.0's
+       on every read of ``ID``.
+     - low
+     - The port trace allows that one difference, and the interface
+       specification gives the version.
+     - ``make port-trace``
