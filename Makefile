@@ -153,7 +153,7 @@ EARLY_DB ?= $(BUILD)/4_place.def
 # The project's own checks run after the command whatever its verdict, and
 # the target fails if either fails. The interface timing report and the
 # manifest of the views, with the run's report, come last. make signoff signs
-# off release 2.0, the 1.3 GHz grade (mk/fast.mk), and make signoff-1.2
+# off release 2.1, the 1.3 GHz grade (mk/fast.mk), and make signoff-1.2
 # release 1.2, the 1.2 GHz grade (mk/lp.mk). Releases 1.0 and 1.1 keep their
 # own targets, signoff-1.0 and eco-signoff, one run at a time.
 signoff: fast-signoff
@@ -176,14 +176,15 @@ early: $(EARLY_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DB) --out $(BUILD)/early
 
 # Continuous integration, in two halves that run side by side under make -j 2.
-# Release 2.0, the 1.3 GHz grade (ci-grade in mk/fast.mk), and release 1.2,
+# Release 2.1, the 1.3 GHz grade (ci-grade in mk/fast.mk), and release 1.2,
 # the 1.2 GHz grade, each get the RTL checks with mutants and coverage, the
 # flow through detailed routing, the early constraint check on the placed
 # design, the project's own checks, the counter proof and equivalence of the
 # routed netlist. Releases 1.0 and 1.1 left CI with release 2.0 to keep it
 # within its time, and ci-earlier still routes them, with ECO 1 on release
 # 1.0's layout, the lock, design and bench checks of ECO 1's sources and
-# equivalence of both routed netlists.
+# equivalence of both routed netlists. Release 2.0 is outside CI and builds
+# with make release-2.0.
 ci: ci-grade ci-release
 
 ci-release: lp-route

@@ -60,7 +60,8 @@ fast-checks: fast-handoff
 
 # The frozen check compares the outline and pins with release 1.2's final
 # layout, which is rebuilt first. The own checks run with -k, so that a
-# listed miss in one doesn't keep the others from running.
+# listed miss in one doesn't keep the others from running. The port trace
+# against release 2.0 and the damaged copies of the grade's RTL come last.
 fast-signoff: fast-handoff lp
 	status=0; \
 	signoff run signoff/$(FAST_NAME).toml $(SIGNOFF_OPTIONS) || status=1; \
@@ -71,6 +72,7 @@ fast-signoff: fast-handoff lp
 	$(FAST_MAKE) ir IR_POWER=build/signoff/$(FAST_NAME)/power/instances.tsv || status=1; \
 	$(FAST_MAKE) drc-full || status=1; \
 	$(FAST_MAKE) -o handoff manifest || status=1; \
+	$(MAKE) port-trace check-port-trace-faults check-grade-contracts-faults || status=1; \
 	exit $$status
 
 # Setup endpoints of a layout at the grade's clock, grouped by stage, unit and
@@ -131,13 +133,15 @@ check-cell-sources-faults: fast
 
 # Continuous integration of the grade, as of release 1.2: the RTL checks with
 # mutants and coverage, the flow through detailed routing, the early
-# constraint check on the placed design, the project's own checks, the
-# counter proof and equivalence of the routed netlist.
+# constraint check on the placed design, the project's own checks, the port
+# trace against release 2.0, the counter proof and equivalence of the routed
+# netlist.
 ci-grade: fast-route
 	signoff run signoff/$(FAST_NAME).toml --only lock,design,bench,coverage,mutants -j 6 --out $(FAST_BUILD)/ci_rtl
 	$(FAST_MAKE) early
 	$(FAST_MAKE) check-floorplan check-cells check-scan CHECK_DEF=$(FAST_BUILD)/6_route.def
 	$(FAST_MAKE) check-xprop check-contracts
+	$(MAKE) port-trace
 	$(MAKE) check-perf-skips check-perf-skips-faults FORMAL_TREE=$(FAST_TREE) FORMAL_DIR=$(FAST_BUILD)/formal
 	$(FAST_MAKE) equiv
 
