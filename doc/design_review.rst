@@ -418,9 +418,10 @@ found no port that differs from release 2.0's.
        ``part_data`` as a register although it is now a selector's output,
        and leaves out the new registers.
      - medium
-     - Not fixed. The tables (``make power-table``) are not built for release
-       2.1, and its power comes from sign-off and the project's estimate.
-     - open, listed in the README
+     - The binds that differ between releases stand in a file for releases
+       1.0 to 2.0 and one for release 2.1, which counts the new registers.
+     - ``make fast-power-table``: every group of release 2.1's netlist
+       counted, logic 73.97 mW; ``make fast-check-activity-faults``, 9 of 9
    * - H3
      - A ready register loaded from the next state and ``rst_n`` alone cannot
        follow ``CTRL.enable``, which AXI writes change: ``q_ready`` then rises

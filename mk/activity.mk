@@ -2,7 +2,7 @@ include tools/activity.mk
 
 # Activity of the register groups, clock gates and SRAMs on the workload that
 # sign-off measures its power on. The sources are the patched copy of ECO 1,
-# release 1.2 or release 2.0 when BUILD is that release's folder, else the
+# release 1.2 or release 2.1 when BUILD is that release's folder, else the
 # repository's own.
 ACTIVITY_TREE ?= $(strip $(if $(filter $(ECO_BUILD),$(BUILD)),$(ECO_TREE),$(if $(filter $(LP_BUILD),$(BUILD)),$(LP_TREE), \
     $(if $(filter $(FAST_BUILD),$(BUILD)),$(FAST_TREE),.))))
@@ -10,11 +10,13 @@ ACTIVITY_DIR ?= $(BUILD)/power
 ACTIVITY_LOG := $(ACTIVITY_DIR)/activity.log
 ACTIVITY_CSV := $(ACTIVITY_DIR)/activity.csv
 
-# The monitor binds the registers that every release has, and a file of the
-# release's own binds the PV lane's accumulators and output register.
+# The monitor binds the registers that every release has. A file of the
+# release's own binds the PV lane's accumulators and output register, and
+# another the unit registers that release 2.1 removed, resized or added.
 ACTIVITY_MONITOR ?= scripts/activity_monitor.sv
 ACTIVITY_PV_LANE ?= scripts/activity_pv_lane$(if $(filter $(abspath $(LP_TREE) $(FAST_TREE)),$(abspath $(ACTIVITY_TREE))),_entries).sv
-ACTIVITY_MONITORS = $(ACTIVITY_MONITOR) $(ACTIVITY_PV_LANE)
+ACTIVITY_UNITS ?= scripts/activity_units$(if $(filter $(abspath $(FAST_TREE)),$(abspath $(ACTIVITY_TREE))),_2_1).sv
+ACTIVITY_MONITORS = $(ACTIVITY_MONITOR) $(ACTIVITY_PV_LANE) $(ACTIVITY_UNITS)
 ACTIVITY_THREADS ?= 4
 ACTIVITY_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(ACTIVITY_TREE)/design.json"))["clocks"][0]["period_ns"])')
 ACTIVITY_PLUSARGS ?= +test=workload +latency=256 +period_ns=$(ACTIVITY_PERIOD)
@@ -47,17 +49,18 @@ POWER_TABLE = python3 scripts/power_table.py --netlist $(POWER_NETLIST) --activi
 power-table: activity-counts
 	$(POWER_TABLE) --instances $(POWER_INSTANCES) --csv $(POWER_TABLES) | tee $(ACTIVITY_DIR)/tables.rst
 
-# Damaged copies of the monitor, of the release's PV lane binds, of the counts
-# or of the power table, each of which must stop its script with its own
-# message.
+# Damaged copies of the monitor, of the release's PV lane or unit binds, of
+# the counts or of the power table, each of which must stop its script with
+# its own message.
 check-activity-faults: activity-counts
 	@mkdir -p $(ACTIVITY_DIR)/faults
 	@for fault in tests/cases/checks/power/*.sed; do \
 	    name=$(ACTIVITY_DIR)/faults/$$(basename $$fault .sed); \
 	    input=$$(sed -n 's/^# input: //p' $$fault); \
 	    case $$input in \
-	        monitor) source=$(ACTIVITY_MONITOR); damaged=$$name.sv; monitors="$$damaged $(ACTIVITY_PV_LANE)" ;; \
-	        lane) source=$(ACTIVITY_PV_LANE); damaged=$$name.sv; monitors="$(ACTIVITY_MONITOR) $$damaged" ;; \
+	        monitor) source=$(ACTIVITY_MONITOR); damaged=$$name.sv; monitors="$$damaged $(ACTIVITY_PV_LANE) $(ACTIVITY_UNITS)" ;; \
+	        lane) source=$(ACTIVITY_PV_LANE); damaged=$$name.sv; monitors="$(ACTIVITY_MONITOR) $$damaged $(ACTIVITY_UNITS)" ;; \
+	        units) source=$(ACTIVITY_UNITS); damaged=$$name.sv; monitors="$(ACTIVITY_MONITOR) $(ACTIVITY_PV_LANE) $$damaged" ;; \
 	        activity) source=$(ACTIVITY_CSV); damaged=$$name.csv ;; \
 	        instances) source=$(POWER_INSTANCES); damaged=$$name.tsv ;; \
 	        *) echo "$$fault: no input named"; exit 1 ;; \
@@ -66,7 +69,7 @@ check-activity-faults: activity-counts
 	    if cmp -s $$source $$damaged; then echo "$$fault changes nothing"; exit 1; fi; \
 	    expect=$$(sed -n 's/^# expect: //p' $$fault); \
 	    case $$input in \
-	        monitor|lane) command="$(call activity_run,$$monitors,$$name.sim.log) || { echo activity: the simulation failed; false; } \
+	        monitor|lane|units) command="$(call activity_run,$$monitors,$$name.sim.log) || { echo activity: the simulation failed; false; } \
 	            && python3 scripts/activity_counts.py $$name.sim.log --monitor $$monitors --out $$name.csv" ;; \
 	        activity) command="$(POWER_TABLE) --instances $(POWER_INSTANCES) --activity $$damaged" ;; \
 	        instances) command="$(POWER_TABLE) --instances $$damaged" ;; \

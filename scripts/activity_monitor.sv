@@ -104,8 +104,6 @@ bind pv_lane activity_counter #(.SCOPE("pv_lane"), .GROUP("v_operand"), .WIDTH(8
   .clk(clk), .clocked(1'b1), .value(v_operand));
 bind pv_lane activity_counter #(.SCOPE("pv_lane"), .GROUP("shift_operand"), .WIDTH(6)) u_activity_shift_operand (
   .clk(clk), .clocked(1'b1), .value(shift_operand));
-bind pv_lane activity_counter #(.SCOPE("pv_lane"), .GROUP("update_shift"), .WIDTH(6)) u_activity_update_shift (
-  .clk(clk), .clocked(1'b1), .value(update_shift));
 bind pv_lane activity_counter #(.SCOPE("pv_lane"), .GROUP("rank"), .WIDTH(2)) u_activity_rank (
   .clk(clk), .clocked(1'b1), .value(rank));
 bind pv_lane activity_counter #(.SCOPE("pv_lane"), .GROUP("product_negative"), .WIDTH(1)) u_activity_product_negative (
@@ -182,8 +180,6 @@ bind partial_out activity_counter #(.SCOPE("partial_out"), .GROUP("queue_entry")
   .clk(clk), .clocked(1'b1),
   .value({queue_entry[0], queue_entry[1], queue_entry[2], queue_entry[3], queue_entry[4], queue_entry[5],
           queue_entry[6], queue_entry[7]}));
-bind partial_out activity_counter #(.SCOPE("partial_out"), .GROUP("part_data"), .WIDTH(256)) u_activity_part_data (
-  .clk(clk), .clocked(1'b1), .value(part_data));
 bind partial_out activity_counter #(.SCOPE("partial_out"), .GROUP("drain_pair"), .WIDTH(80)) u_activity_drain_pair (
   .clk(clk), .clocked(1'b1), .value({drain_pair[0], drain_pair[1]}));
 bind partial_out activity_counter #(.SCOPE("partial_out"), .GROUP("magnitude"), .WIDTH(78)) u_activity_magnitude (
@@ -199,10 +195,6 @@ bind q_buffer activity_counter #(.SCOPE("q_buffer"), .GROUP("pair_sum"), .WIDTH(
   .value({pair_sum[0], pair_sum[1], pair_sum[2], pair_sum[3], pair_sum[4], pair_sum[5], pair_sum[6], pair_sum[7],
           pair_sum[8], pair_sum[9], pair_sum[10], pair_sum[11], pair_sum[12], pair_sum[13], pair_sum[14],
           pair_sum[15]}));
-bind q_buffer activity_counter #(.SCOPE("q_buffer"), .GROUP("quad_sum"), .WIDTH(84)) u_activity_quad_sum (
-  .clk(clk), .clocked(1'b1), .value({quad_sum[0], quad_sum[1], quad_sum[2], quad_sum[3]}));
-bind q_buffer activity_counter #(.SCOPE("q_buffer"), .GROUP("half_sum"), .WIDTH(44)) u_activity_half_sum (
-  .clk(clk), .clocked(1'b1), .value({half_sum[0], half_sum[1]}));
 bind q_buffer activity_counter #(.SCOPE("q_buffer"), .GROUP("beat_sum"), .WIDTH(23)) u_activity_beat_sum (
   .clk(clk), .clocked(1'b1), .value(beat_sum));
 bind q_buffer activity_counter #(.SCOPE("q_buffer"), .GROUP("row_sum"), .WIDTH(25)) u_activity_row_sum (
@@ -260,9 +252,5 @@ bind tile_sched activity_counter #(.SCOPE("tile_sched"), .GROUP("stage3_best"), 
   .clk(clk), .clocked(1'b1), .value(stage3_best));
 bind tile_sched activity_counter #(.SCOPE("tile_sched"), .GROUP("stage3_diag"), .WIDTH(56)) u_activity_stage3_diag (
   .clk(clk), .clocked(1'b1), .value(stage3_diag));
-bind tile_sched activity_counter #(.SCOPE("tile_sched"), .GROUP("stage4_sum"), .WIDTH(57)) u_activity_stage4_sum (
-  .clk(clk), .clocked(1'b1), .value(stage4_sum));
-bind tile_sched activity_counter #(.SCOPE("tile_sched"), .GROUP("stage5_sum"), .WIDTH(58)) u_activity_stage5_sum (
-  .clk(clk), .clocked(1'b1), .value(stage5_sum));
 
 `default_nettype wire

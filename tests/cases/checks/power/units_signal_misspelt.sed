@@ -1,0 +1,3 @@
+# input: units
+# expect: activity: the simulation failed
+s/\.value(stage4_sum)/.value(stage4_sums)/
