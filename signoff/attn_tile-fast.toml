@@ -50,6 +50,15 @@ model = ["rtl/models/fakeram_256x128.sv"]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
 
+# Synthesis recodes the query norm's carry-save registers, so 111 of them have
+# no register of the RTL with the same next state in release 2.1's first
+# release run. The project's equivalence run proves the routed netlist equal
+# to the RTL with registers free (make fast-equiv, in CI), and what they feed
+# rests on the random runs.
+[[retimed]]
+registers = ["u_q_buffer.quad_carry*", "u_q_buffer.beat_carry", "u_q_buffer.beat_partial"]
+reason = "synthesis recodes the query norm's carry-save quad and beat sums; equal to the RTL with registers free"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
