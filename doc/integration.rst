@@ -22,18 +22,22 @@ need them.
 The 1.3 GHz grade
 -----------------
 
-Release 2.0 is the same tile in a faster grade: ``clk`` at 1.3 GHz and
+Release 2.1 is the same tile in a faster grade: ``clk`` at 1.3 GHz and
 ``clk_ctl`` divided by two from it, with release 1.2's outline, pins, pin
-order, register map and function, ``ID`` version 3. It is not signed off. It
-meets the grade's clock on the tile's own wires, but with the chip's bus on
-the reserved M7 tracks it misses setup at SS by up to 9.2 ps with the bus
-quiet and 29.5 ps with it switching, and four port interfaces miss with the
-bus switching (``runs/speed_grade.rst``, ``runs/release_2_0.rst``). With the
-bus switching it meets 799 ps (1,252 MHz), and with the bus quiet 786 ps
-(1,272 MHz). At 1.3 GHz the chip must therefore route no bus over the tile's
-reserved tracks, and with the bus there the grade holds to 1,252 MHz.
-``make signoff`` writes its views into ``build/attn_tile-fast/handoff/``, in
-the same files as release 1.2's.
+order, register map and function, ``ID`` version 4. Its release run of commit 73859d4 gave SIGNOFF PASS, and every own check passed (``runs/release_2_1.rst``). It meets
+the grade's clock with the chip's bus on the reserved M7 tracks, quiet,
+switching or sped up (``make fast-check-coupling``), so the chip may route
+its KV distribution bus over the tile at 1.3 GHz. ``make signoff`` writes its
+views into ``build/attn_tile-fast/handoff/``, in the same files as release
+1.2's.
+
+Every port shows in every cycle what release 2.0 and release 1.2 show for the
+same inputs, ``ID`` apart (``make port-trace``), and no latency changed. Its
+timing at the pins did change. ``q_ready``, ``desc_ready`` and ``kv_ready``
+come from registers at their pins, ``q_ready`` through one gate with
+``CTRL.enable``, and ``q_valid``, ``kv_valid`` and ``part_ready`` reach one
+register or a shallow cone near their pins, so the port paths inside the tile
+are shorter than release 1.2's.
 
 .. list-table:: Clocks of the 1.3 GHz grade
    :header-rows: 1
@@ -45,11 +49,11 @@ the same files as release 1.2's.
    * - ``clk``
      - 769 ps
      - 25 ps, 8 ps
-     - 298.5 to 335.2 ps, mean 321.0 ps
+     - 283.5 to 331.9 ps, mean 308.9 ps
    * - ``clk_ctl``
      - 1,538 ps, edges 1, 2 and 5 of ``clk``
      - 25 ps, 8 ps
-     - 312.2 to 315.8 ps, mean 314.0 ps
+     - 306.0 to 308.8 ps, mean 307.6 ps
    * - ``clk`` in shift mode
      - 10,000 ps
      - 25 ps, 8 ps
@@ -57,10 +61,10 @@ the same files as release 1.2's.
 
 Every port keeps the share of the period that the 1.2 GHz grade gives it.
 The slacks below are the worst over each interface's inputs and outputs on
-release 2.0's layout (``make interfaces`` in its release run), setup at SS on
+release 2.1's layout (``make interfaces`` in its release run), setup at SS on
 the tile's wires and with the bus switching, and hold at FF.
 
-.. list-table:: Slack at the ports, functional mode, release 2.0
+.. list-table:: Slack at the ports, functional mode, release 2.1
    :header-rows: 1
 
    * - interface
@@ -72,55 +76,57 @@ the tile's wires and with the bus switching, and hold at FF.
    * - ``q_``
      - ``clk``
      - 347
-     - +9.6, +25.5
-     - -10.9, -19.7
-     - +27.7, +84.0
+     - +63.3, +80.7
+     - +56.1, +81.8
+     - +24.5, +68.6
    * - ``kv_``
      - ``clk``
      - 384
-     - +17.1, +31.8
-     - -5.7, -19.4
-     - +21.2, +68.8
+     - +50.7, +95.3
+     - +20.5, +62.2
+     - +23.5, +77.1
    * - ``desc_``
      - ``clk``
      - 384
-     - +13.7, +3.2
-     - +1.1, -29.5
-     - +27.3, +92.3
+     - +22.4, +101.7
+     - +7.8, +89.7
+     - +21.7, +75.4
    * - ``fetch_``
      - ``clk``
      - 384
-     - +77.2, +57.0
-     - +76.1, +36.2
-     - +27.1, +54.7
+     - +35.2, +70.4
+     - +42.0, +55.7
+     - +44.1, +54.8
    * - ``part_``
      - ``clk``
      - 305
-     - +14.1, +55.2
-     - -18.9, +32.1
-     - +26.2, +46.0
+     - +55.4, +63.1
+     - +38.5, +48.9
+     - +30.7, +46.3
    * - ``s_axi_``
      - ``clk_ctl``
      - 614
-     - +351.1, +469.9
-     - +349.6, +463.6
-     - +12.6, +59.0
+     - +285.6, +478.2
+     - +284.4, +477.2
+     - +10.7, +59.2
    * - ``rst_n``, ``ctl_phase``, ``scan_in``, ``scan_out``
      - ``clk``
      - 384
-     - +113.1, +102.2, +83.0, +70.5
-     - +110.2, +102.0, +86.0, +62.4
-     - +34.5, +37.7, +24.3, +39.8
+     - +83.8, +103.5, +94.7, +79.6
+     - +83.7, +109.9, +100.8, +70.2
+     - +32.6, +38.9, +24.7, +36.8
    * - ``ctl_rst_n``
      - ``clk_ctl``
      - 614
-     - +695.9
-     - +695.6
-     - +17.3
+     - +676.1
+     - +668.4
+     - +23.5
 
 The grade's power at the typical corner on the sustained workload, run at
-0.769 ns (sign-off power in the grade's release run). The logic takes 2.1%
-more energy a cycle than release 1.2's, within the grade's allowance of 10%.
+0.769 ns (sign-off power in the grade's release run). The logic takes 5.1%
+more energy a cycle than release 1.2's, within the grade's allowance of 10%,
+3.56 mW of it in the PV lanes' rescaled accumulators that the two-cycle update
+adds.
 
 .. list-table::
    :header-rows: 1
@@ -130,16 +136,16 @@ more energy a cycle than release 1.2's, within the grade's allowance of 10%.
      - 64 tiles (W)
      - release 1.2, one tile (mW)
    * - logic
-     - 71.88
-     - 4.60
+     - 73.97
+     - 4.73
      - 64.97
    * - SRAMs (estimate)
-     - 131.83
-     - 8.44
+     - 131.74
+     - 8.43
      - 127.00
    * - total
-     - 203.71
-     - 13.04
+     - 205.71
+     - 13.17
      - 191.97
 
 Hand-off views
@@ -409,9 +415,9 @@ The AXI4-Lite registers are given bit by bit in the interface specification
      - RO
      - 0
 
-Software tells the releases apart by ``ID`` bits 15:8, which read 2 in
-release 1.2, 1 in release 1.1 and 0 in release 1.0 (0x41540020). Releases 1.1
-and 1.2 have the same map otherwise. Release 1.0 answers 0x020 as
+Software tells the releases apart by ``ID`` bits 15:8, which read 4 in
+release 2.1, 3 in release 2.0, 2 in release 1.2, 1 in release 1.1 and 0 in
+release 1.0 (0x41540020). Releases 1.1 to 2.1 have the same map otherwise. Release 1.0 answers 0x020 as
 an unmapped address, with SLVERR and read data 0.
 
 Clocks

@@ -292,6 +292,15 @@ below the table give the paths, causes and fixes.
      - 
      - 0 router violations
      - 
+   * - release 2.1, 1.3 GHz, clean clone, release bars
+     - 73859d4
+     - GDS, hand-off views and manifest, sign-off SIGNOFF PASS with the record compared, every own check, design rules over every window, port trace
+     - +25.7 (bus: +11.1 quiet, +6.6 switching, +3.8 sped up)
+     - 0
+     - +9.1
+     - 
+     - 0 router violations; own run over 703 windows: 512,833 markers, all in stock rules
+     - 21,934
 
 Records
 -------
@@ -314,3 +323,4 @@ Records
 * `Release 1.2 <release_1_2.rst>`_
 * `Speed grade: release 1.2 at 0.769 ns, the bus's cost and the measures of releases 2.0 and 2.1 <speed_grade.rst>`_
 * `Release 2.0 <release_2_0.rst>`_
+* `Release 2.1 <release_2_1.rst>`_
