@@ -220,10 +220,14 @@ read, whatever the back-pressure on ``part_``.
 Partial order
 -------------
 
-``tile_sched`` pushes one entry per partial into the order queue of
-``partial_out``, in the order in which partials leave: an entry for each
-computed row when its first key is issued, and an entry for each row of a
-skipped block when the scheduler reaches that block in descriptor order.
+``tile_sched`` pushes entries into the 16-entry order queue of
+``partial_out`` in the order in which partials leave: an entry for each
+computed row when its first key is issued, and one entry for each skipped
+block, with its last row, when the scheduler reaches that block in
+descriptor order. The scheduler counts the entries against the queue's
+depth and frees one when its last beat leaves (``part_retire``). In
+releases up to 2.1 the queue has 8 entries and a skipped block takes one
+for each row.
 
 .. list-table:: order entry
    :header-rows: 1
@@ -239,8 +243,9 @@ skipped block when the scheduler reaches that block in descriptor order.
    * - ``row``
      - 4
 
-A computed entry waits for its row's ``row_valid`` and drain bank. An empty
-entry is sent as soon as it is at the head of the queue.
+A computed entry waits for its row's ``row_valid`` and drain bank. A skipped
+block's entry gives an empty partial for each of its rows, one a cycle, as
+soon as it is at the head of the queue, and leaves with the last.
 
 Groups and fill
 ---------------

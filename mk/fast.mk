@@ -1,5 +1,6 @@
 # The 1.3 GHz speed grade. Its sources are release 1.2's with the patches of
-# fast/ (release 2.0) and of fast-rtl/ (release 2.1) on top, and its
+# fast/ (release 2.0), fast-rtl/ (release 2.1) and skip-runs/ (release 2.2) on
+# top, and its
 # constraints are the grade's. The tile is implemented again from synthesis by
 # the released flow, on release 1.2's outline, pins, SRAM places and lane
 # bands, in a build folder of its own.
@@ -10,7 +11,8 @@ FAST_STAMPS := $(FAST_BUILD)/stamps
 FAST_TREE := $(FAST_BUILD)/tree
 FAST_DESIGN_JSON := $(FAST_BUILD)/design.json
 FAST_2_0_PATCHES := $(LP_PATCHES) $(sort $(wildcard fast/*.patch))
-FAST_PATCHES := $(FAST_2_0_PATCHES) $(sort $(wildcard fast-rtl/*.patch))
+FAST_2_1_PATCHES := $(FAST_2_0_PATCHES) $(sort $(wildcard fast-rtl/*.patch))
+FAST_PATCHES := $(FAST_2_1_PATCHES) $(sort $(wildcard skip-runs/*.patch))
 FAST_RTL_FILES := $(addprefix $(FAST_TREE)/,$(RTL_FILES))
 FAST_SDC := constraints/fast/func.sdc
 
@@ -58,11 +60,11 @@ fast-handoff: fast
 fast-checks: fast-handoff
 	$(FAST_MAKE) checks $(FAST_CHECK_FILES)
 
-# The frozen check compares the outline and pins with release 1.2's final
+# The frozen check compares the outline and pins with release 2.1's final
 # layout, which is rebuilt first. The own checks run with -k, so that a
 # listed miss in one doesn't keep the others from running. The port trace
 # against release 2.0 and the damaged copies of the grade's RTL come last.
-fast-signoff: fast-handoff lp
+fast-signoff: fast-handoff release-2.1-final
 	status=0; \
 	signoff run signoff/$(FAST_NAME).toml $(SIGNOFF_OPTIONS) || status=1; \
 	$(FAST_MAKE) -k checks $(FAST_CHECK_FILES) || status=1; \
@@ -164,6 +166,27 @@ release-2.0-tree: $(FAST_2_0_DESIGN_JSON)
 release-2.0: release-2.0-tree
 	$(FAST_2_0_MAKE) handoff
 
+# Release 2.1, the grade without the patches of skip-runs/, likewise.
+FAST_2_1_BUILD := build/$(DESIGN)-fast-2.1
+FAST_2_1_TREE := $(FAST_2_1_BUILD)/tree
+FAST_2_1_DESIGN_JSON := $(FAST_2_1_BUILD)/design.json
+FAST_2_1_MAKE = $(FAST_MAKE) BUILD=$(FAST_2_1_BUILD) RTL_FILES="$(addprefix $(FAST_2_1_TREE)/,$(RTL_FILES))" \
+    CONTRACTS="cd $(FAST_2_1_TREE) && python3 tb/run_contracts.py --jobs $(THREADS)"
+
+$(FAST_2_1_BUILD)/stamps/tree.sha256: $(ECO_COPIED_FILES) $(FAST_2_1_PATCHES) scripts/eco_tree.py FORCE
+	@scripts/stage_hash.py $@ $(ECO_COPIED_FILES) $(FAST_2_1_PATCHES) scripts/eco_tree.py
+
+$(FAST_2_1_DESIGN_JSON): $(FAST_2_1_BUILD)/stamps/tree.sha256
+	python3 scripts/eco_tree.py $(FAST_2_1_TREE) $@ $(FAST_2_1_PATCHES) $(addprefix --copy ,$(ECO_COPIED))
+
+release-2.1-tree: $(FAST_2_1_DESIGN_JSON)
+
+release-2.1: release-2.1-tree
+	$(FAST_2_1_MAKE) handoff
+
+release-2.1-final: release-2.1-tree
+	$(FAST_2_1_MAKE) final
+
 # Every port of release 2.1 against release 2.0, cycle by cycle, in every
 # bench run.
 PORT_TRACE = python3 scripts/port_trace.py --jobs $(THREADS) --id-change 0x41540320:0x41540420
@@ -211,4 +234,4 @@ fast-%: fast-tree
 
 endif
 
-.PHONY: release-2.0-tree release-2.0 port-trace check-port-trace-faults check-grade-contracts-faults speed-grade-bus cell-sources check-cell-sources-faults ci-grade speed-grade speed-grade-1.2 fast-tree fast-synth fast-place fast-cts fast-route fast fast-handoff fast-checks fast-signoff
+.PHONY: release-2.0-tree release-2.0 release-2.1-tree release-2.1 release-2.1-final port-trace check-port-trace-faults check-grade-contracts-faults speed-grade-bus cell-sources check-cell-sources-faults ci-grade speed-grade speed-grade-1.2 fast-tree fast-synth fast-place fast-cts fast-route fast fast-handoff fast-checks fast-signoff

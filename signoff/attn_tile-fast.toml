@@ -11,11 +11,11 @@ synth = "build/attn_tile-fast/synth/attn_tile.v"
 def = "build/attn_tile-fast/7_final.def"
 gds = "build/attn_tile-fast/7_final.gds"
 
-# The 1.3 GHz grade takes the place of release 1.2 in the chip, so its outline,
-# pins and pin order are those of release 1.2's final layout. The cells are
-# placed again from synthesis.
+# Release 2.2 takes the place of release 2.1 in the chip, whose outline, pins
+# and pin order are those of release 1.2, so they are compared with release
+# 2.1's final layout. The cells are placed again from synthesis.
 [frozen]
-start = "build/attn_tile-lp/7_final.def"
+start = "build/attn_tile-fast-2.1/7_final.def"
 keep = ["pins", "pin_order", "outline"]
 
 # Logic energy per cycle at most 10% above release 1.2's: its 64.975 mW of
