@@ -191,6 +191,7 @@ ci-release: lp-route
 	signoff run signoff/$(LP_NAME).toml --only lock,design,bench,coverage,mutants -j 6 --out $(LP_BUILD)/ci_rtl
 	$(LP_MAKE) early
 	$(LP_MAKE) check-floorplan check-cells check-scan CHECK_DEF=$(LP_BUILD)/6_route.def
+	$(LP_MAKE) check-route check-route-faults
 	$(LP_MAKE) check-xprop check-contracts
 	$(MAKE) check-perf-skips check-perf-skips-faults FORMAL_TREE=$(LP_TREE) FORMAL_DIR=$(LP_BUILD)/formal
 	$(LP_MAKE) equiv

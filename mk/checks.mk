@@ -249,6 +249,93 @@ check-views-faults:
 	    rm -rf $$name; \
 	done
 
+# CI's gates on the routed database: router violations on signal nets, nets
+# without wires or with opens, and the worst setup and hold of each mode at SS
+# and FF on the flow's own extraction. The first session checks the nets and
+# extracts, and each mode and corner is timed in a session of its own. A miss
+# passes only under its key in signoff/pending, which ends in the build's name
+# after the design's, as route_hold_shift_ff_lp for build/attn_tile-lp.
+ROUTE_CHECK_DB ?= $(BUILD)/6_route.odb
+ROUTE_CHECK_DEF ?= $(basename $(ROUTE_CHECK_DB)).def
+ROUTE_CHECK_DRC ?= $(BUILD)/route_drc.rpt
+ROUTE_CHECK_DIR ?= $(CHECK_DIR)/route
+ROUTE_CHECK_SPEF = $(ROUTE_CHECK_DIR)/route.spef
+ROUTE_PENDING ?= signoff/pending
+ROUTE_PENDING_SUFFIX = $(subst -,_,$(patsubst $(DESIGN)%,%,$(notdir $(BUILD))))
+ROUTE_TIMING_SESSIONS := func_slow func_fast shift_slow shift_fast
+
+# route_check_session(part, corner, layout, folder, SPEF, settings)
+route_check_session = $(PNR_ENV) ROUTE_CHECK_PART=$(1) ROUTE_CHECK_CORNER=$(2) ROUTE_CHECK_DB=$(3) \
+    ROUTE_CHECK_DIR=$(4) ROUTE_CHECK_SPEF=$(5) $(6) $(PNR) -log $(4)/$(1)$(if $(2),_$(2)).log flow/route_check.tcl \
+    > /dev/null 2>&1 || { echo "route: the router's $(1) $(2) session failed, see $(4)/$(1)$(if $(2),_$(2)).log"; false; }
+
+# route_check(folder, DRC report, pending list)
+route_check = python3 scripts/check_route.py $(1) --drc $(2) --pending $(3) --suffix=$(ROUTE_PENDING_SUFFIX)
+
+check-route: $(ROUTE_CHECK_DB)
+	@mkdir -p $(ROUTE_CHECK_DIR)
+	@rm -f $(ROUTE_CHECK_DIR)/*.rpt $(ROUTE_CHECK_SPEF)
+	@status=0; \
+	$(call route_check_session,nets,,$(ROUTE_CHECK_DB),$(ROUTE_CHECK_DIR),$(ROUTE_CHECK_SPEF)) || status=1; \
+	for session in $(ROUTE_TIMING_SESSIONS); do \
+	    $(call route_check_session,$${session%_*},$${session#*_},$(ROUTE_CHECK_DB),$(ROUTE_CHECK_DIR),$(ROUTE_CHECK_SPEF)) \
+	        || status=1; \
+	done; \
+	$(call route_check,$(ROUTE_CHECK_DIR),$(ROUTE_CHECK_DRC),$(ROUTE_PENDING)) 2>&1 | tee $(ROUTE_CHECK_DIR)/route.log \
+	    || status=1; \
+	exit $$status
+
+# Each case names its input: a DRC report in the router's format in place of
+# the build's (*.rpt), or a sed script (*.sed) on the routed DEF, on either
+# mode's constraints, on one session's report or on none. It may remove
+# reports, and its pending lines are its only open items. A case fails the
+# check with every expected line, unless its verdict line asks for a pass.
+check-route-faults: check-route
+	@mkdir -p $(CHECK_DIR)/faults
+	@for fault in tests/cases/checks/route/*.rpt tests/cases/checks/route/*.sed; do \
+	    name=$(CHECK_DIR)/faults/route_$$(basename $${fault%.*}); \
+	    rm -rf $$name; mkdir -p $$name; cp $(ROUTE_CHECK_DIR)/*.rpt $$name/; \
+	    sed -n -e 's/^# pending: \([^ :]*\)  /\1$(ROUTE_PENDING_SUFFIX)  /p' -e t -e 's/^# pending: //p' \
+	        $$fault > $$name/pending; \
+	    drc=$(ROUTE_CHECK_DRC); source=; damaged=; \
+	    input=$$(sed -n 's/^# input: //p' $$fault); \
+	    case $$input in \
+	        drc) drc=$$name/route_drc.rpt; grep -v '^# ' $$fault > $$drc ;; \
+	        def) source=$(ROUTE_CHECK_DEF); damaged=$$name/6_route.def ;; \
+	        func) source=$(FUNC_SDC); damaged=$$name/func.sdc ;; \
+	        shift) source=$(SHIFT_SDC); damaged=$$name/shift.sdc ;; \
+	        nets|func_slow|func_fast|shift_slow|shift_fast) \
+	            source=$(ROUTE_CHECK_DIR)/$$input.rpt; damaged=$$name/$$input.rpt ;; \
+	        none) ;; \
+	        *) echo "$$fault: no input line"; exit 1 ;; \
+	    esac; \
+	    if [ -n "$$source" ]; then \
+	        sed -f $$fault $$source > $$damaged; \
+	        if cmp -s $$source $$damaged; then echo "$$fault changes nothing"; exit 1; fi; \
+	    fi; \
+	    for file in $$(sed -n 's/^# remove: //p' $$fault); do rm $$name/$$file; done; \
+	    case $$input in \
+	        def) $(call route_check_session,nets,,$$damaged,$$name,$$name/route.spef) ;; \
+	        func) for corner in slow fast; do \
+	            $(call route_check_session,func,$$corner,$(ROUTE_CHECK_DB),$$name,$(ROUTE_CHECK_SPEF),SDC=$$damaged); \
+	        done ;; \
+	        shift) for corner in slow fast; do \
+	            $(call route_check_session,shift,$$corner,$(ROUTE_CHECK_DB),$$name,$(ROUTE_CHECK_SPEF),SHIFT_SDC=$$damaged); \
+	        done ;; \
+	    esac > /dev/null; \
+	    if $(call route_check,$$name,$$drc,$$name/pending) > $$name.log 2>&1; then verdict=pass; else verdict=fail; fi; \
+	    if [ "$$verdict" != "$$(sed -n 's/^# verdict: //p' $$fault | grep . || echo fail)" ]; then \
+	        echo "$$name.log: the check gave $$verdict"; exit 1; \
+	    fi; \
+	    expected=$$(sed -n 's/^# expect: //p' $$fault); \
+	    if [ -z "$$expected" ]; then echo "$$fault: no expect line"; exit 1; fi; \
+	    while read -r line; do \
+	        grep -q -- "$$line" $$name.log || { echo "$$name.log: $$verdict, but not with $$line"; exit 1; }; \
+	    done <<< "$$expected"; \
+	    echo "$$name.log: $$verdict, as expected"; \
+	    rm -rf $$name; \
+	done
+
 checks: check-floorplan check-cells check-xprop check-scan check-scan-enable check-clock check-contracts check-coupling \
     check-views
 
@@ -258,4 +345,5 @@ check-faults: check-floorplan-faults check-cells-faults check-xprop-faults check
 
 .PHONY: checks check-faults check-floorplan check-floorplan-faults check-cells check-cells-faults check-xprop \
     check-xprop-faults check-scan check-scan-faults check-scan-enable check-scan-enable-faults check-clock \
-    check-clock-faults check-equiv-faults check-contracts check-contracts-faults check-views check-views-faults
+    check-clock-faults check-equiv-faults check-contracts check-contracts-faults check-views check-views-faults \
+    check-route check-route-faults

@@ -142,6 +142,7 @@ ci-grade: fast-route
 	signoff run signoff/$(FAST_NAME).toml --only lock,design,bench,coverage,mutants -j 6 --out $(FAST_BUILD)/ci_rtl
 	$(FAST_MAKE) early
 	$(FAST_MAKE) check-floorplan check-cells check-scan CHECK_DEF=$(FAST_BUILD)/6_route.def
+	$(FAST_MAKE) check-route check-route-faults
 	$(FAST_MAKE) check-xprop check-contracts
 	$(MAKE) port-trace
 	$(MAKE) check-perf-skips check-perf-skips-faults FORMAL_TREE=$(FAST_TREE) FORMAL_DIR=$(FAST_BUILD)/formal
