@@ -635,6 +635,44 @@ def build_axil():
     return case
 
 
+SKIP_RUN_LAYOUTS = [(2, "cmbmc"), (2, "cmmmmc"), (2, "c" + "bm" * 7 + "c"), (7, "cmc"), (16, "cmc"),
+                    (16, "c" + "mb" * 7 + "c"), (4, "cbm"), (2, "mbc")]
+
+
+def build_skip_runs():
+    """Runs of skipped blocks between two computed blocks, one run a group.
+
+    In a layout, c is a computed block at distance 127, which passes the
+    bound test whatever the norm, m a fully masked block at distance -R and
+    b a block that fails the bound test. The computed blocks take two blocks
+    in turn. The last two groups hold one run across the group boundary.
+    """
+    case = Case("skip_runs", 1111)
+    rng = case.rng
+    blocks = [case.computed_block(rng.randint(0, 9)) for _ in range(2)]
+    kinds = {"c": "diag", "m": "masked", "b": "skip"}
+    computed = 0
+    for count, layout in SKIP_RUN_LAYOUTS:
+        rows = case.rows(count, 0.3)
+        shift = rng.randrange(16)
+        norm = model.group_norm(rows)
+        descriptors = []
+        for letter in layout:
+            if letter == "c":
+                block = blocks[computed % 2]
+                computed += 1
+                descriptors.append(Descriptor(block, 127, case.block_bounds[block]))
+            elif letter == "m":
+                descriptors.append(Descriptor(case.new_number(32), -count, rng.randint(-16, 15)))
+            else:
+                kexp, distance = case.bound_skip(norm, -16, shift, 0)
+                descriptors.append(Descriptor(case.new_number(32), distance, kexp))
+        case.add_group(Group(case.new_number(16), -16, rows, shift, 0), descriptors,
+                       [kinds[letter] for letter in layout])
+    case.run()
+    return case
+
+
 def build_all():
     cases = [build_formats()]
     cases.append(build_random("random", 202, [1, 16, 5, 9, 3, 12, 2, 7], [2, 3, 4, 5, 6], 48,
@@ -656,6 +694,7 @@ def build_all():
     cases.append(build_fill_gaps())
     cases.append(build_workload())
     cases.append(build_gated_hold())
+    cases.append(build_skip_runs())
     return cases
 
 
@@ -673,8 +712,10 @@ Regenerate the generated folders from the repository root with::
 
    python3 model/make_cases.py
 
-Each folder is one testbench run, selected with ``+test=<folder>``. The files
-are plain hexadecimal for ``$readmemh``, one value per line.
+Each folder is one testbench run, selected with ``+test=<folder>``, except
+``skip_runs/``, which the ``all_skipped`` run reads after its own case from
+release 2.2 on, one case of skipped blocks between two computed blocks at a
+time. The files are plain hexadecimal for ``$readmemh``, one value per line.
 
 .. list-table::
    :header-rows: 1
