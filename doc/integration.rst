@@ -151,7 +151,8 @@ adds.
 Hand-off views
 --------------
 
-``make signoff`` writes release 1.2's views into
+``make signoff`` writes release 2.2's views into
+``build/attn_tile-fast/handoff/``, ``make signoff-1.2`` release 1.2's into
 ``build/attn_tile-lp/handoff/``, ``make eco-signoff`` release 1.1's into
 ``build/attn_tile-eco1/handoff/``, and ``make handoff`` release 1.0's into
 ``build/attn_tile/handoff/``. ``make manifest`` then writes
@@ -397,7 +398,7 @@ The AXI4-Lite registers are given bit by bit in the interface specification
    * - 0x010
      - ``STATUS``
      - RO, W1C
-     - 0
+     - 0x4 (0 during the core reset)
    * - 0x014
      - ``PERF_READS``
      - RO
@@ -415,10 +416,11 @@ The AXI4-Lite registers are given bit by bit in the interface specification
      - RO
      - 0
 
-Software tells the releases apart by ``ID`` bits 15:8, which read 4 in
-release 2.1, 3 in release 2.0, 2 in release 1.2, 1 in release 1.1 and 0 in
-release 1.0 (0x41540020). Releases 1.1 to 2.1 have the same map otherwise. Release 1.0 answers 0x020 as
-an unmapped address, with SLVERR and read data 0.
+Software tells the releases apart by ``ID`` bits 15:8, which read 5 in
+release 2.2, 4 in release 2.1, 3 in release 2.0, 2 in release 1.2, 1 in
+release 1.1 and 0 in release 1.0 (0x41540020). Releases 1.1 to 2.2 have the
+same map otherwise. Release 1.0 answers 0x020 as an unmapped address, with
+SLVERR and read data 0.
 
 Clocks
 ------
@@ -441,21 +443,25 @@ which runs on the same divided clock.
      - 833 ps
      - 25 ps, 8 ps
      - 28,662
-     - 293.4 to 330.2 ps, mean 314.7 ps
+     - 295.4 to 340.0 ps, mean 319.5 ps
    * - ``clk_ctl``
      - 1,666 ps, edges 1, 2 and 5 of ``clk``
      - 25 ps, 8 ps
      - 126
-     - 313.3 to 315.7 ps, mean 314.2 ps
+     - 323.5 to 326.3 ps, mean 325.1 ps
    * - ``clk`` in shift mode
      - 10,000 ps
      - 25 ps, 8 ps
      - all
      - as in functional mode
 
-The insertion delays are late arrivals on the final SPEF (``make check-clock``
-in the release run). Release 1.1's mean was 303.9 ps. The clock pins of the
-17 SRAMs are reached about 106 ps earlier than the registers on purpose, for the SRAMs' hold time. Cell and wire
+The insertion delays are late arrivals on the final SPEF. Those of ``clk``
+come from ``make check-clock`` in the release run, with a skew of 44.7 ps at
+the registers. Those of ``clk_ctl`` and the SRAMs come from the same check on
+release 1.2's layout rebuilt at commit 4e36551, which gave the release run's
+``clk`` figures exactly. Release 1.1's mean was 303.9 ps. The clock pins of
+the 17 SRAMs are reached on purpose about 110 ps earlier than the registers
+(182.9 to 231.6 ps, mean 209.9 ps), for the SRAMs' hold time. Cell and wire
 delays carry 5% of on-chip variation, and the SRAMs' cells 10%.
 
 A chip-level timing run on the netlist must create ``clk_ctl`` as the tile's
@@ -612,11 +618,11 @@ the abstract leaves free.
 
 The tile's last timing repair counts a bus wire on every reserved track,
 switching against the tile's nets. With the bus quiet the tile meets setup at
-SS with 23.6 ps to spare, and with every bus wire switching against its
-neighbours with 4.4 ps (``make check-coupling`` in the release run). With the
+SS with 14.8 ps to spare, and with every bus wire switching against its
+neighbours with 10.5 ps (``make check-coupling`` in the release run). With the
 bus switching with every net on early paths and against it on late ones, hold
-at FF is met with 9.3 ps in functional and 9.2 ps in shift mode and setup at
-SS with 2.3 ps (``make check-coupling`` in the release run). These figures are the
+at FF is met with 11.4 ps in functional and 1.9 ps in shift mode and setup at
+SS with 10.5 ps (``make check-coupling`` in the release run). These figures are the
 project's own timing, which the sign-off command does not repeat.
 
 Power

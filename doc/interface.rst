@@ -108,8 +108,10 @@ to ``8i``) being dimension ``32c + i``, as E4M3 codes.
      - ignored
 
 ``q_ready`` is low for a header while ``CTRL.enable`` is 0 or while both
-context slots are held. It is low for a row beat until that row of the query
-macro is free, as the specification's scheduling section says.
+context slots are held. A header offered at the edge that commits a write to
+``CTRL`` sees the value before the write. ``q_ready`` is low for a row beat
+until that row of the query macro is free, as the specification's scheduling
+section says.
 
 Descriptors
 -----------
@@ -163,7 +165,9 @@ Partials
 A partial is a header beat followed, for a computed row, by 16 beats of 8 FP32
 outputs: beat ``b`` holds outputs ``8b`` to ``8b + 7``, output ``8b + i`` in
 bits ``32i + 31`` to ``32i``. An empty partial is the header beat alone.
-``part_last`` is high on the last beat of each partial.
+``part_last`` is high on the last beat of each partial. With ``part_ready``
+high, a computed partial sends one data beat every 9 to 11 cycles, about 152
+cycles for its 17 beats.
 
 .. list-table:: Partial header beat
    :header-rows: 1
@@ -201,7 +205,8 @@ register changes nothing.
 
 The table gives the map of release 1.2. Release 2.0, the 1.3 GHz grade, has
 the same map with ``ID`` version 3 (0x41540320), release 2.1 with ``ID``
-version 4 (0x41540420), and release 1.1 with ``ID`` version 1 (0x41540120).
+version 4 (0x41540420), release 2.2 with ``ID`` version 5 (0x41540520), and
+release 1.1 with ``ID`` version 1 (0x41540120).
 Release 1.0 has no ``PERF_SKIPS`` and its ``ID`` gives version 0 (0x41540020),
 so it answers 0x020 as an unmapped address: a read returns 0 with SLVERR, and a
 write answers SLVERR.
@@ -237,7 +242,7 @@ write answers SLVERR.
    * - 0x010
      - ``STATUS``
      - RO, W1C
-     - 0
+     - 0x4 (0 during the core reset)
      - 0 ``nan`` (write 1 to clear), 1 ``busy`` (a group is held), 2
        ``idle`` (no group, no descriptor, no fill, no partial in flight)
    * - 0x014
@@ -255,7 +260,7 @@ write answers SLVERR.
      - ``PERF_CLEAR``
      - WO
      - 
-     - writing any value clears the counters
+     - writing any value clears the counters, reads 0
    * - 0x020
      - ``PERF_SKIPS``
      - RO
@@ -270,16 +275,24 @@ fill beat of a fetched block counts, masked keys included.
 A NaN code sets ``STATUS.nan`` two ``clk`` edges after its beat is accepted.
 A write of 1 clears the bit at the first ``clk`` edge after the ``clk_ctl``
 edge that commits the write, and a NaN code accepted at the committing edge
-or one ``clk`` cycle before it leaves the bit set. ``STATUS.idle`` follows the
-core's state one cycle late. A write to ``PERF_CLEAR`` clears the counters
-whatever its strobes, at the first ``clk`` edge after the ``clk_ctl`` edge
-that commits the write. Each counter is 32 bits wide and wraps from 2^32 - 1
-to 0.
+or one ``clk`` cycle before it leaves the bit set. A write to ``PERF_CLEAR``
+clears the counters whatever its strobes, at the first ``clk`` edge after the
+``clk_ctl`` edge that commits the write. Each counter is 32 bits wide and
+wraps from 2^32 - 1 to 0.
+
+Bits not listed in ``CTRL``, ``SHIFT`` and ``STATUS`` read 0 and ignore
+writes.
+
+The core is idle from the edge that takes the last partial beat of all
+accepted headers and descriptors until the next header or descriptor is
+accepted, and a read accepted at ``clk`` edge E returns ``STATUS.idle`` as it
+stood after ``clk`` edge E - 2.
 
 ``PERF_SKIPS`` counts a descriptor at the ``clk`` edge at which the
 scheduler registers its skip test result. A skip registered at the edge at
 which a clear takes effect is not counted, so the counter reads 0 after
-that edge.
+that edge. As for ``PERF_SKIPS``, a K read at the edge at which a clear takes
+effect is not counted, and ``PERF_WINDOW`` starts again at the next K read.
 
 ``STATUS.nan`` and the counters are in the core domain. They are cleared by
 ``rst_n`` and not by ``ctl_rst_n``. When a NaN code arrives in the same cycle as

@@ -344,25 +344,30 @@ Descriptors and fetches
 
 Descriptors arrive in group order, the last descriptor of a group with its
 ``last`` flag set. A descriptor is tested once its group's rows have all
-arrived. The descriptor queue holds 16 tested descriptors, so a run of skipped
-blocks does not hold back the next computed block's fetch. A computed block
-issues a fetch request as soon as a buffer half is free, and the fetch engine
-answers requests in order with 512 beats each. Blocks run in descriptor order,
-rows of a block in order, and partials leave in that order, empty ones
-included.
+arrived. The descriptor queue holds 16 descriptors, the running block's
+included, so a run of up to 14 skipped blocks does not hold back the next
+computed block's fetch. A computed block issues a fetch request as soon as a
+buffer half is free, and the fetch engine answers requests in order with 512
+beats each. Blocks run in descriptor order, rows of a block in order, and
+partials leave in that order, empty ones included.
 
 Rows run back to back: the first read of a row follows the last read of the
 previous row in the next cycle, across block and group boundaries, whenever
 the next block is filled and a drain bank is free. A row may start while at
-most one earlier row is not yet drained.
+most one earlier row is not yet drained, and it then holds its last key until
+that row's drain bank has been read. Empty partials hold back no row for runs
+of up to 14 skipped blocks, because each skipped block takes one entry of the
+16-entry partial order queue for all of its rows. In releases up to 2.1 each
+empty partial takes an entry of an 8-entry queue, so more than six empty
+partials between two computed rows stop the lanes until the earlier row's
+partial has left, for about 190 cycles.
 
 A computed block whose last fill beat is taken after every earlier partial has
 been sent, and three or more cycles after the fill beat before it, finds the
 lanes idle and the write staging empty. That beat is written in the next
 cycle, the block's first row starts in the first key slot after the fill is
 seen done, and its first partial beat leaves 545 to 548 cycles after the last
-fill beat, by the slot phase. Releases 1.2, 2.0 and 2.1 have the same
-latency.
+fill beat, by the slot phase. Releases 1.0 to 2.2 have the same latency.
 
 Throughput
 ~~~~~~~~~~
@@ -373,8 +378,8 @@ cycles)``, where ``pairs`` counts ``R * 128`` for each computed block and
 block boundaries included. The ``PERF_WINDOW`` register gives ``cycles`` and
 ``PERF_READS`` the number of K read cycles. From release 1.1, ``PERF_SKIPS``
 gives the number of skipped blocks, by either test. The target is at least 96
-on the sustained workload: full groups of 16 rows, runs of skipped blocks
-between computed ones, and a fetch latency of 256 cycles.
+on the sustained workload: full groups of 16 rows, runs of 3 to 5 skipped
+blocks between computed ones, and a fetch latency of 256 cycles.
 
 Clocks and resets
 -----------------
