@@ -63,7 +63,7 @@ fast-checks: fast-handoff
 # The frozen check compares the outline and pins with release 2.1's final
 # layout, which is rebuilt first. The own checks run with -k, so that a
 # listed miss in one doesn't keep the others from running. The port trace
-# against release 2.0 and the damaged copies of the grade's RTL come last.
+# against release 2.1 and the damaged copies of the grade's RTL come last.
 fast-signoff: fast-handoff release-2.1-final
 	status=0; \
 	signoff run signoff/$(FAST_NAME).toml $(SIGNOFF_OPTIONS) || status=1; \
@@ -135,9 +135,9 @@ check-cell-sources-faults: fast
 
 # Continuous integration of the grade, as of release 1.2: the RTL checks with
 # mutants and coverage, the flow through detailed routing, the early
-# constraint check on the placed design, the project's own checks, the port
-# trace against release 2.0, the counter proof and equivalence of the routed
-# netlist.
+# constraint check on the placed design, the gates on the routed database,
+# the project's own checks, the port trace against release 2.1, the counter
+# proof and equivalence of the routed netlist.
 ci-grade: fast-route
 	signoff run signoff/$(FAST_NAME).toml --only lock,design,bench,coverage,mutants -j 6 --out $(FAST_BUILD)/ci_rtl
 	$(FAST_MAKE) early
@@ -188,15 +188,28 @@ release-2.1: release-2.1-tree
 release-2.1-final: release-2.1-tree
 	$(FAST_2_1_MAKE) final
 
-# Every port of release 2.1 against release 2.0, cycle by cycle, in every
-# bench run.
-PORT_TRACE = python3 scripts/port_trace.py --jobs $(THREADS) --id-change 0x41540320:0x41540420
+# Every port of release 2.2 against release 2.1 in every bench run, cycle by
+# cycle except in the runs whose timing release 2.2 changes. In each of those a
+# skipped block waits at the head of release 2.1's full order queue, and the
+# ports move in time, so they are compared by their transfers. The skip runs
+# phase of all_skipped fails on release 2.1 by design, at its PERF_WINDOW
+# check alone.
+PORT_TRACE = python3 scripts/port_trace.py --jobs $(THREADS)
+PORT_TRACE_TIMING_CHANGED := random stalls reset_both gated_hold shift_change all_skipped workload
+PORT_TRACE_ALLOWED_FAILURE := PERF_WINDOW [0-9]+, expected [0-9]+ \(PERF_READS\) in skip runs case [0-9]+
+PORT_TRACE_2_2 = $(PORT_TRACE) --id-change 0x41540420:0x41540520 \
+    $(addprefix --timing-changed ,$(PORT_TRACE_TIMING_CHANGED)) --allowed-failure '$(PORT_TRACE_ALLOWED_FAILURE)'
 
-port-trace: fast-tree release-2.0-tree
-	$(PORT_TRACE) --before $(FAST_2_0_TREE) --after $(FAST_TREE) --build $(abspath $(FAST_BUILD))/port_trace
+port-trace: fast-tree release-2.1-tree
+	$(PORT_TRACE_2_2) --before $(FAST_2_1_TREE) --after $(FAST_TREE) --build $(abspath $(FAST_BUILD))/port_trace
+
+# release 2.1's record, every port against release 2.0 in every cycle
+port-trace-2.1: release-2.1-tree release-2.0-tree
+	$(PORT_TRACE) --id-change 0x41540320:0x41540420 --before $(FAST_2_0_TREE) --after $(FAST_2_1_TREE) \
+	    --build $(abspath $(FAST_BUILD))/port_trace_2_1
 
 # Damaged copies of the grade's RTL, on which the port trace must differ.
-check-port-trace-faults: fast-tree release-2.0-tree
+check-port-trace-faults: fast-tree release-2.1-tree
 	@mkdir -p $(FAST_BUILD)/faults
 	@for fault in tests/cases/checks/port_trace/*.sed; do \
 	    module=$$(sed -n 's/^# module: //p' $$fault); \
@@ -205,7 +218,7 @@ check-port-trace-faults: fast-tree release-2.0-tree
 	    rm -rf $$name; mkdir -p $$name; cp -a $(FAST_TREE) $$name/tree; \
 	    sed -f $$fault $(FAST_TREE)/rtl/$$module.sv > $$name/tree/rtl/$$module.sv; \
 	    if cmp -s $(FAST_TREE)/rtl/$$module.sv $$name/tree/rtl/$$module.sv; then echo "$$fault changes nothing"; exit 1; fi; \
-	    if $(PORT_TRACE) --before $(FAST_2_0_TREE) --after $$name/tree --build $$name/run > $$name.log 2>&1; \
+	    if $(PORT_TRACE_2_2) --before $(FAST_2_1_TREE) --after $$name/tree --build $$name/run > $$name.log 2>&1; \
 	    then echo "$$fault: not caught"; exit 1; fi; \
 	    grep -q "$$expect" $$name.log || { tail -3 $$name.log; echo "$$fault: not caught as expected"; exit 1; }; \
 	    echo "$$fault: $$(grep -m1 "$$expect" $$name.log)"; \
@@ -235,4 +248,4 @@ fast-%: fast-tree
 
 endif
 
-.PHONY: release-2.0-tree release-2.0 release-2.1-tree release-2.1 release-2.1-final port-trace check-port-trace-faults check-grade-contracts-faults speed-grade-bus cell-sources check-cell-sources-faults ci-grade speed-grade speed-grade-1.2 fast-tree fast-synth fast-place fast-cts fast-route fast fast-handoff fast-checks fast-signoff
+.PHONY: release-2.0-tree release-2.0 release-2.1-tree release-2.1 release-2.1-final port-trace port-trace-2.1 check-port-trace-faults check-grade-contracts-faults speed-grade-bus cell-sources check-cell-sources-faults ci-grade speed-grade speed-grade-1.2 fast-tree fast-synth fast-place fast-cts fast-route fast fast-handoff fast-checks fast-signoff
