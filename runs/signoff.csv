@@ -25,20 +25,20 @@ attn_tile-eco1,setup_slack_ns,0.019422
 attn_tile-eco1,synth_cells,107883
 attn_tile-eco1,timed_endpoints,120652
 attn_tile-eco1,wire_length_um,1.33689e+06
-attn_tile-fast,bench_pair_rate_pct,97.8
-attn_tile-fast,cell_area_um2,21933.9
+attn_tile-fast,bench_pair_rate_pct,100
+attn_tile-fast,cell_area_um2,21957.8
 attn_tile-fast,core_area_um2,33928.8
 attn_tile-fast,die_area_um2,65980.4
 attn_tile-fast,excepted_endpoints,0
 attn_tile-fast,exceptions,2
-attn_tile-fast,hold_slack_ns,0.009057
-attn_tile-fast,logic_power_mw,73.9736
+attn_tile-fast,hold_slack_ns,0.008749
+attn_tile-fast,logic_power_mw,75.9243
 attn_tile-fast,period_ns,0.769
-attn_tile-fast,power_mw,205.709
-attn_tile-fast,setup_slack_ns,0.025704
-attn_tile-fast,synth_cells,118419
-attn_tile-fast,timed_endpoints,125822
-attn_tile-fast,wire_length_um,1.38768e+06
+attn_tile-fast,power_mw,207.892
+attn_tile-fast,setup_slack_ns,0.019562
+attn_tile-fast,synth_cells,119301
+attn_tile-fast,timed_endpoints,127542
+attn_tile-fast,wire_length_um,1.4077e+06
 attn_tile-lp,bench_pair_rate_pct,97.8
 attn_tile-lp,cell_area_um2,21249.2
 attn_tile-lp,core_area_um2,33928.8
