@@ -175,11 +175,7 @@ bind softmax_unit activity_counter #(.SCOPE("softmax_unit"), .GROUP("interpolati
 bind softmax_unit activity_counter #(.SCOPE("softmax_unit"), .GROUP("p"), .WIDTH(16)) u_activity_p (
   .clk(clk), .clocked(1'b1), .value(p));
 
-// partials
-bind partial_out activity_counter #(.SCOPE("partial_out"), .GROUP("queue_entry"), .WIDTH(424)) u_activity_queue_entry (
-  .clk(clk), .clocked(1'b1),
-  .value({queue_entry[0], queue_entry[1], queue_entry[2], queue_entry[3], queue_entry[4], queue_entry[5],
-          queue_entry[6], queue_entry[7]}));
+// partials, except the order queue
 bind partial_out activity_counter #(.SCOPE("partial_out"), .GROUP("drain_pair"), .WIDTH(80)) u_activity_drain_pair (
   .clk(clk), .clocked(1'b1), .value({drain_pair[0], drain_pair[1]}));
 bind partial_out activity_counter #(.SCOPE("partial_out"), .GROUP("magnitude"), .WIDTH(78)) u_activity_magnitude (

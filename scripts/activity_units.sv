@@ -17,4 +17,10 @@ bind tile_sched activity_counter #(.SCOPE("tile_sched"), .GROUP("stage4_sum"), .
 bind tile_sched activity_counter #(.SCOPE("tile_sched"), .GROUP("stage5_sum"), .WIDTH(58)) u_activity_stage5_sum (
   .clk(clk), .clocked(1'b1), .value(stage5_sum));
 
+// order queue of 8 entries, resized in release 2.2
+bind partial_out activity_counter #(.SCOPE("partial_out"), .GROUP("queue_entry"), .WIDTH(424)) u_activity_queue_entry (
+  .clk(clk), .clocked(1'b1),
+  .value({queue_entry[0], queue_entry[1], queue_entry[2], queue_entry[3], queue_entry[4], queue_entry[5],
+          queue_entry[6], queue_entry[7]}));
+
 `default_nettype wire

@@ -12,6 +12,12 @@ bind softmax_unit activity_counter #(.SCOPE("softmax_unit"), .GROUP("bias_start_
 bind softmax_unit activity_counter #(.SCOPE("softmax_unit"), .GROUP("normal_distance"), .WIDTH(23)) u_activity_normal_distance (
   .clk(clk), .clocked(1'b1), .value(normal_distance));
 
+// order queue of 8 entries, resized in release 2.2
+bind partial_out activity_counter #(.SCOPE("partial_out"), .GROUP("queue_entry"), .WIDTH(424)) u_activity_queue_entry (
+  .clk(clk), .clocked(1'b1),
+  .value({queue_entry[0], queue_entry[1], queue_entry[2], queue_entry[3], queue_entry[4], queue_entry[5],
+          queue_entry[6], queue_entry[7]}));
+
 // partials, counted at output_data and the header registers, because
 // part_data is now a selector on them
 bind partial_out activity_counter #(.SCOPE("partial_out"), .GROUP("output_data"), .WIDTH(256)) u_activity_output_data (
