@@ -355,12 +355,17 @@ Rows run back to back: the first read of a row follows the last read of the
 previous row in the next cycle, across block and group boundaries, whenever
 the next block is filled and a drain bank is free. A row may start while at
 most one earlier row is not yet drained, and it then holds its last key until
-that row's drain bank has been read. Empty partials hold back no row for runs
-of up to 14 skipped blocks, because each skipped block takes one entry of the
-16-entry partial order queue for all of its rows. In releases up to 2.1 each
-empty partial takes an entry of an 8-entry queue, so more than six empty
-partials between two computed rows stop the lanes until the earlier row's
-partial has left, for about 190 cycles.
+that row's drain bank has been read. A row also needs a free entry in the
+16-entry partial order queue. A skipped block takes one entry for all of its
+rows, and an entry is held until the last beat of its partial (a skipped
+block's, its last row's) has left the port. While ``part_ready`` takes the
+beats as they come, a run of up to 14 skipped blocks between two computed
+blocks therefore holds back no row. While ``part_ready`` holds the last beat
+of a row's partial, that partial, 14 skipped blocks and the next block's
+first row fill the queue, and the next row waits for room. In releases up to
+2.1 each empty partial takes an entry of an 8-entry queue, so more than six
+empty partials between two computed rows stop the lanes until the earlier
+row's partial has left, for about 190 cycles.
 
 A computed block whose last fill beat is taken after every earlier partial has
 been sent, and three or more cycles after the fill beat before it, finds the

@@ -224,10 +224,9 @@ Partial order
 ``partial_out`` in the order in which partials leave: an entry for each
 computed row when its first key is issued, and one entry for each skipped
 block, with its last row, when the scheduler reaches that block in
-descriptor order. The scheduler counts the entries against the queue's
-depth and frees one when its last beat leaves (``part_retire``). In
-releases up to 2.1 the queue has 8 entries and a skipped block takes one
-for each row.
+descriptor order. The scheduler counts each entry against the queue's
+depth until its last beat leaves (``part_retire``). In releases up to 2.1
+the queue has 8 entries and a skipped block takes one for each row.
 
 .. list-table:: order entry
    :header-rows: 1

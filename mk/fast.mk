@@ -193,10 +193,10 @@ release-2.1-final: release-2.1-tree
 # skipped block waits at the head of release 2.1's full order queue, and the
 # ports move in time, so they are compared by their transfers. The skip runs
 # phase of all_skipped fails on release 2.1 by design, at its PERF_WINDOW
-# check alone.
+# checks and at the PERF_READS check of its held case alone.
 PORT_TRACE = python3 scripts/port_trace.py --jobs $(THREADS)
 PORT_TRACE_TIMING_CHANGED := random stalls reset_both gated_hold shift_change all_skipped workload
-PORT_TRACE_ALLOWED_FAILURE := PERF_WINDOW [0-9]+, expected [0-9]+ \(PERF_READS\) in skip runs case [0-9]+
+PORT_TRACE_ALLOWED_FAILURE := (PERF_WINDOW [0-9]+, expected [0-9]+ \(PERF_READS\)|PERF_READS [0-9]+ at release, expected [0-9]+) in skip runs case [0-9]+
 PORT_TRACE_2_2 = $(PORT_TRACE) --id-change 0x41540420:0x41540520 \
     $(addprefix --timing-changed ,$(PORT_TRACE_TIMING_CHANGED)) --allowed-failure '$(PORT_TRACE_ALLOWED_FAILURE)'
 

@@ -636,7 +636,7 @@ def build_axil():
 
 
 SKIP_RUN_LAYOUTS = [(2, "cmbmc"), (2, "cmmmmc"), (2, "c" + "bm" * 7 + "c"), (7, "cmc"), (16, "cmc"),
-                    (16, "c" + "mb" * 7 + "c"), (4, "cbm"), (2, "mbc")]
+                    (16, "c" + "mb" * 7 + "c"), (4, "cbm"), (2, "mbc"), (16, "c" + "bm" * 7 + "c")]
 
 
 def build_skip_runs():
@@ -645,7 +645,9 @@ def build_skip_runs():
     In a layout, c is a computed block at distance 127, which passes the
     bound test whatever the norm, m a fully masked block at distance -R and
     b a block that fails the bound test. The computed blocks take two blocks
-    in turn. The last two groups hold one run across the group boundary.
+    in turn. The two groups before the last hold one run across the group
+    boundary. The last group is the run that the testbench sends under
+    back-pressure until the partial order queue is full.
     """
     case = Case("skip_runs", 1111)
     rng = case.rng
