@@ -458,4 +458,83 @@ found no port that differs from release 2.0's.
      - low
      - The port trace allows that one difference, and the interface
        specification gives the version.
-     - ``make port-trace``
+     - ``make port-trace-2.1``
+
+Review of the release 2.2 RTL change
+------------------------------------
+
+The change of the partial order queue was reviewed from the specification,
+the units document and release 2.1's and 2.2's RTL, without a part in the
+change. The review worked the entries held at the next computed block's first
+row after runs of up to 14 skipped blocks at R = 1, 2 and 16, with
+``part_ready`` low at several points, across a group boundary and with skipped
+blocks before the first computed block, a header loaded but not taken, a core
+reset in the middle of a skipped block's rows, ``STATUS.idle`` and the
+performance counters, and ran thirteen damaged copies of the new logic
+through the twelve contract runs. With ``part_ready`` taking every beat, 16
+entries were found to be enough, and exactly so, with no off-by-one in the
+count or in the row counter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - R = 2, block A, 14 skipped blocks, block B, with ``part_ready`` held
+       low for 1,500 cycles on the last beat of A's row 0 partial. A's row
+       1, the 14 skipped entries and the held row 0 fill the count of 16,
+       and B's first row waits about 1,160 cycles for room although its
+       block is filled and a drain bank is free. Freeing an entry's place
+       when ``partial_out`` takes it from the queue removes the wait.
+     - medium
+     - None in release 2.2. The fix was laid out once and missed setup by
+       8.0 ps on the tile's wires and 17.3 ps with the bus switching, on
+       lane paths that it does not touch, so release 2.2 keeps the place
+       until the last beat, and the specification states the rule and the
+       case. It stays open.
+     - skip runs case 8 in ``all_skipped``: PERF_READS 8,704 at the
+       release, the rule as stated
+   * - I2
+     - ``make port-trace`` passed release 2.0's ``ID`` to the release 2.2
+       bench and stopped before any run.
+     - medium
+     - The trace compares release 2.2 with release 2.1, and
+       ``make port-trace-2.1`` keeps release 2.1's trace.
+     - ``make port-trace``: 12 of 12 runs pass
+   * - I3
+     - The activity monitor binds 8 order queue entries, so the power table
+       of release 2.2's 16 stops, and the new registers are not counted.
+     - medium
+     - The 8-entry bind moves to the files of releases up to 2.1, and release
+       2.2 has its own, with 16 entries and the new registers.
+     - ``make fast-activity-counts`` and the power table on release 2.2's
+       sign-off power: logic 75.92 mW, equal to sign-off's; the activity
+       fault cases, 9 of 9
+   * - I4
+     - ``STATUS.idle`` is never read while a partial is in flight, so a copy
+       whose count frees an entry one beat early, or whose idle ignores the
+       count, passes every run.
+     - medium
+     - Skip runs case 8 reads ``STATUS`` while ``part_ready`` holds a beat
+       and after its last partial.
+     - ``all_skipped``; each check seen to fail on a damaged copy
+   * - I5
+     - No run lands a core reset inside a skipped block's rows, so a copy
+       whose row counter is not reset passes every run.
+     - medium
+     - None. It stays open.
+     - not covered
+   * - I6
+     - The look-ahead checker reads the skipped entry's row from the same
+       source as the RTL, and neither it nor the full-queue assertion sees
+       the rows that ``partial_out`` sends or the count.
+     - low
+     - The bench's partial checks see every row sent, and the damaged copies
+       of the count and the row counter in
+       ``tests/cases/checks/grade_contracts`` are caught.
+     - ``make check-grade-contracts-faults``

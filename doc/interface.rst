@@ -84,7 +84,9 @@ rising edge is the ``clk`` edge that ends the cycle after the one in which
 From release 2.1 ``q_ready``, ``desc_ready`` and ``kv_ready`` come from
 registers at their pins. ``q_ready`` is the OR of two such registers, the one
 for header beats gated by ``CTRL.enable``. Each pin equals release 2.0's in
-every cycle, and no valid, ready or latency rule changes.
+every cycle, and no valid, ready or latency rule changes. Release 2.2 changes
+no rule at the ports either. Where release 2.1 stalls behind empty partials,
+its transfers come in the same order and sooner.
 
 Query stream
 ------------
