@@ -22,22 +22,38 @@ need them.
 The 1.3 GHz grade
 -----------------
 
-Release 2.1 is the same tile in a faster grade: ``clk`` at 1.3 GHz and
+Release 2.2 is the same tile in a faster grade: ``clk`` at 1.3 GHz and
 ``clk_ctl`` divided by two from it, with release 1.2's outline, pins, pin
-order, register map and function, ``ID`` version 4. Its release run of commit 73859d4 gave SIGNOFF PASS, and every own check passed (``runs/release_2_1.rst``). It meets
-the grade's clock with the chip's bus on the reserved M7 tracks, quiet,
-switching or sped up (``make fast-check-coupling``), so the chip may route
-its KV distribution bus over the tile at 1.3 GHz. ``make signoff`` writes its
+order, register map and function, ``ID`` version 5. Its release run of commit
+d3c6746 gave SIGNOFF PASS, and every own check passed
+(``runs/release_2_2.rst``). It
+meets the grade's clock with the chip's bus on the reserved M7 tracks, quiet,
+switching or sped up (``make fast-check-coupling``), so the chip may route its
+KV distribution bus over the tile at 1.3 GHz. ``make signoff`` writes its
 views into ``build/attn_tile-fast/handoff/``, in the same files as release
 1.2's.
 
-Every port shows in every cycle what release 2.0 and release 1.2 show for the
-same inputs, ``ID`` apart (``make port-trace``), and no latency changed. Its
-timing at the pins did change. ``q_ready``, ``desc_ready`` and ``kv_ready``
-come from registers at their pins, ``q_ready`` through one gate with
-``CTRL.enable``, and ``q_valid``, ``kv_valid`` and ``part_ready`` reach one
-register or a shallow cone near their pins, so the port paths inside the tile
-are shorter than release 1.2's.
+Releases up to 2.1 stop the lanes for about 190 cycles whenever more than six
+empty partials lie between two computed rows, so each run of skipped blocks
+between computed blocks of a 16-row group costs about 2.3% of the group's lane
+time, and the sustained workload runs at 97.8% of the peak pair rate. Release
+2.2 gives a skipped block one entry of the partial order queue for all of its
+rows and runs the workload at 100%. A run of up to 14 skipped blocks between
+two computed blocks then holds back no row while ``part_ready`` takes the
+beats as they come. A partial held at the port still counts against the
+queue until its last beat leaves, so behind it a full run of 14 can make the
+next row wait (the specification's Descriptors and fetches).
+
+Release 2.2 carries the same transfers as release 2.1 at every port and in
+the same order, and differs from it only in time where release 2.1 stalled
+(``make port-trace``). Release 2.1 shows in every cycle what releases 2.0 and
+1.2 show for the same inputs, ``ID`` apart (``make port-trace-2.1``), and no
+latency changed in either. Their timing at the pins did change from release
+1.2's. ``q_ready``, ``desc_ready`` and ``kv_ready`` come from registers at
+their pins, ``q_ready`` through one gate with ``CTRL.enable``, and
+``q_valid``, ``kv_valid`` and ``part_ready`` reach one register or a shallow
+cone near their pins, so the port paths inside the tile are shorter than
+release 1.2's.
 
 .. list-table:: Clocks of the 1.3 GHz grade
    :header-rows: 1
@@ -49,11 +65,11 @@ are shorter than release 1.2's.
    * - ``clk``
      - 769 ps
      - 25 ps, 8 ps
-     - 283.5 to 331.9 ps, mean 308.9 ps
+     - 304.7 to 344.2 ps, mean 325.3 ps
    * - ``clk_ctl``
      - 1,538 ps, edges 1, 2 and 5 of ``clk``
      - 25 ps, 8 ps
-     - 306.0 to 308.8 ps, mean 307.6 ps
+     - 327.8 to 329.5 ps, mean 328.8 ps
    * - ``clk`` in shift mode
      - 10,000 ps
      - 25 ps, 8 ps
@@ -61,10 +77,10 @@ are shorter than release 1.2's.
 
 Every port keeps the share of the period that the 1.2 GHz grade gives it.
 The slacks below are the worst over each interface's inputs and outputs on
-release 2.1's layout (``make interfaces`` in its release run), setup at SS on
+release 2.2's layout (``make interfaces`` in its release run), setup at SS on
 the tile's wires and with the bus switching, and hold at FF.
 
-.. list-table:: Slack at the ports, functional mode, release 2.1
+.. list-table:: Slack at the ports, functional mode, release 2.2
    :header-rows: 1
 
    * - interface
@@ -76,57 +92,60 @@ the tile's wires and with the bus switching, and hold at FF.
    * - ``q_``
      - ``clk``
      - 347
-     - +63.3, +80.7
-     - +56.1, +81.8
-     - +24.5, +68.6
+     - +61.3, +58.8
+     - +58.5, +35.4
+     - +26.3, +83.3
    * - ``kv_``
      - ``clk``
      - 384
-     - +50.7, +95.3
-     - +20.5, +62.2
-     - +23.5, +77.1
+     - +70.6, +62.0
+     - +15.8, +51.9
+     - +23.3, +97.0
    * - ``desc_``
      - ``clk``
      - 384
-     - +22.4, +101.7
-     - +7.8, +89.7
-     - +21.7, +75.4
+     - +17.2, +69.1
+     - +2.8, +56.7
+     - +15.6, +88.5
    * - ``fetch_``
      - ``clk``
      - 384
-     - +35.2, +70.4
-     - +42.0, +55.7
-     - +44.1, +54.8
+     - +62.8, +45.0
+     - +59.0, +34.5
+     - +27.9, +58.2
    * - ``part_``
      - ``clk``
      - 305
-     - +55.4, +63.1
-     - +38.5, +48.9
-     - +30.7, +46.3
+     - +61.9, +62.7
+     - +29.5, +73.5
+     - +33.1, +41.3
    * - ``s_axi_``
      - ``clk_ctl``
      - 614
-     - +285.6, +478.2
-     - +284.4, +477.2
-     - +10.7, +59.2
+     - +379.3, +529.2
+     - +378.5, +528.0
+     - +13.1, +60.0
    * - ``rst_n``, ``ctl_phase``, ``scan_in``, ``scan_out``
      - ``clk``
      - 384
-     - +83.8, +103.5, +94.7, +79.6
-     - +83.7, +109.9, +100.8, +70.2
-     - +32.6, +38.9, +24.7, +36.8
+     - +63.5, +125.7, +91.5, +71.9
+     - +27.7, +126.7, +95.5, +75.0
+     - +31.3, +31.6, +26.1, +34.4
    * - ``ctl_rst_n``
      - ``clk_ctl``
      - 614
-     - +676.1
-     - +668.4
-     - +23.5
+     - +653.5
+     - +647.4
+     - +30.3
 
 The grade's power at the typical corner on the sustained workload, run at
-0.769 ns (sign-off power in the grade's release run). The logic takes 5.1%
-more energy a cycle than release 1.2's, within the grade's allowance of 10%,
-3.56 mW of it in the PV lanes' rescaled accumulators that the two-cycle update
-adds.
+0.769 ns (sign-off power in the grade's release run). The logic takes 7.9%
+more energy a cycle than release 1.2's, within the grade's allowance of 10%.
+Release 2.2 runs the workload in 34,304 cycles against release 2.1's 35,022,
+with the lanes busy in the cycles in which release 2.1 stalled, so its logic
+draws 75.92 mW against release 2.1's 73.97 mW for 0.5% more energy over the
+whole workload. The PV lanes' rescaled accumulators that the two-cycle update
+adds take 3.56 mW (release 2.1's power table).
 
 .. list-table::
    :header-rows: 1
@@ -136,16 +155,16 @@ adds.
      - 64 tiles (W)
      - release 1.2, one tile (mW)
    * - logic
-     - 73.97
-     - 4.73
+     - 75.92
+     - 4.86
      - 64.97
    * - SRAMs (estimate)
-     - 131.74
-     - 8.43
+     - 131.97
+     - 8.45
      - 127.00
    * - total
-     - 205.71
-     - 13.17
+     - 207.89
+     - 13.30
      - 191.97
 
 Hand-off views

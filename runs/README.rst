@@ -301,6 +301,33 @@ below the table give the paths, causes and fixes.
      - 
      - 0 router violations; own run over 703 windows: 512,833 markers, all in stock rules
      - 21,934
+   * - release 2.2 layout, one order entry per skipped block
+     - 3cde293
+     - final stage, coupling cases, interface timing with the bus switching
+     - +13.4 (bus: +12.1 quiet, +2.8 switching, +3.6 sped up)
+     - 0
+     - +12.7
+     - 
+     - 0 router violations
+     - 21,958
+   * - release 2.2 layout with an entry's place freed at the queue's pop
+     - 2b46b02 with the change of ``runs/release_2_2.rst``
+     - final stage
+     - -8.0 (bus switching, last repair: -17.3)
+     - -12.2
+     - +12.3
+     - 
+     - 0 router violations
+     - 
+   * - release 2.2, 1.3 GHz, clean clone, release bars
+     - d3c6746
+     - GDS, hand-off views and manifest, sign-off SIGNOFF PASS with the record compared, every own check, design rules over every window, port trace
+     - +19.6 (bus: +12.1 quiet, +2.8 switching, +3.6 sped up)
+     - 0
+     - +8.7
+     - 
+     - 0 router violations; own run over 703 windows: 501,439 markers, all in stock rules
+     - 21,958
 
 Records
 -------
@@ -324,3 +351,4 @@ Records
 * `Speed grade: release 1.2 at 0.769 ns, the bus's cost and the measures of releases 2.0 and 2.1 <speed_grade.rst>`_
 * `Release 2.0 <release_2_0.rst>`_
 * `Release 2.1 <release_2_1.rst>`_
+* `Release 2.2 <release_2_2.rst>`_
