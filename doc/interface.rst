@@ -84,9 +84,9 @@ rising edge is the ``clk`` edge that ends the cycle after the one in which
 From release 2.1 ``q_ready``, ``desc_ready`` and ``kv_ready`` come from
 registers at their pins. ``q_ready`` is the OR of two such registers, the one
 for header beats gated by ``CTRL.enable``. Each pin equals release 2.0's in
-every cycle, and no valid, ready or latency rule changes. Release 2.2 changes
-no rule at the ports either. Where release 2.1 stalls behind empty partials,
-its transfers come in the same order and sooner.
+every cycle, and no valid, ready or latency rule changes. Releases 2.2 and
+2.3 change no rule at the ports either. Where release 2.1 stalls behind empty
+partials, their transfers come in the same order and sooner.
 
 Query stream
 ------------
@@ -207,8 +207,9 @@ register changes nothing.
 
 The table gives the map of release 1.2. Release 2.0, the 1.3 GHz grade, has
 the same map with ``ID`` version 3 (0x41540320), release 2.1 with ``ID``
-version 4 (0x41540420), release 2.2 with ``ID`` version 5 (0x41540520), and
-release 1.1 with ``ID`` version 1 (0x41540120).
+version 4 (0x41540420), release 2.2 with ``ID`` version 5 (0x41540520),
+release 2.3 with ``ID`` version 6 (0x41540620), and release 1.1 with ``ID``
+version 1 (0x41540120).
 Release 1.0 has no ``PERF_SKIPS`` and its ``ID`` gives version 0 (0x41540020),
 so it answers 0x020 as an unmapped address: a read returns 0 with SLVERR, and a
 write answers SLVERR.

@@ -357,22 +357,26 @@ the next block is filled and a drain bank is free. A row may start while at
 most one earlier row is not yet drained, and it then holds its last key until
 that row's drain bank has been read. A row also needs a free entry in the
 16-entry partial order queue. A skipped block takes one entry for all of its
-rows, and an entry is held until the last beat of its partial (a skipped
-block's, its last row's) has left the port. While ``part_ready`` takes the
-beats as they come, a run of up to 14 skipped blocks between two computed
-blocks therefore holds back no row. While ``part_ready`` holds the last beat
-of a row's partial, that partial, 14 skipped blocks and the next block's
-first row fill the queue, and the next row waits for room. In releases up to
-2.1 each empty partial takes an entry of an 8-entry queue, so more than six
-empty partials between two computed rows stop the lanes until the earlier
-row's partial has left, for about 190 cycles.
+rows, and an entry is held until ``partial_out`` takes the header beat of its
+partial into the output register (for a skipped block, its last row's). A run of up to 14
+skipped blocks between two computed blocks therefore holds back no row,
+whatever the back-pressure on ``part_``, and a row waits only for its block's
+fill and a drain bank. For example, while ``part_ready`` holds the last beat
+of a block's last partial, the next block's rows 0 and 1 run, and row 1 holds
+its last key, because row 0's drain bank waits for the port. In release 2.2
+an entry is held until the last beat of its partial has left the port, so
+there the held partial, 14 skipped blocks and the next block's row 0 fill the
+queue, and row 1 waits for room. In releases up to 2.1 each empty partial
+takes an entry of an 8-entry queue, so more than six empty partials between
+two computed rows stop the lanes until the earlier row's partial has left,
+for about 190 cycles.
 
 A computed block whose last fill beat is taken after every earlier partial has
 been sent, and three or more cycles after the fill beat before it, finds the
 lanes idle and the write staging empty. That beat is written in the next
 cycle, the block's first row starts in the first key slot after the fill is
 seen done, and its first partial beat leaves 545 to 548 cycles after the last
-fill beat, by the slot phase. Releases 1.0 to 2.2 have the same latency.
+fill beat, by the slot phase. Releases 1.0 to 2.3 have the same latency.
 
 Throughput
 ~~~~~~~~~~

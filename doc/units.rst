@@ -225,8 +225,12 @@ Partial order
 computed row when its first key is issued, and one entry for each skipped
 block, with its last row, when the scheduler reaches that block in
 descriptor order. The scheduler counts each entry against the queue's
-depth until its last beat leaves (``part_retire``). In releases up to 2.1
-the queue has 8 entries and a skipped block takes one for each row.
+depth until ``partial_out`` takes the entry's last header into the output
+register (``order_pop``), and then holds it in ``entry_sending`` until its
+last beat leaves (``part_retire``), so that ``STATUS.idle`` waits for it.
+Only one entry is sent at a time. In release 2.2 the count holds an entry
+until its last beat leaves, and in releases up to 2.1 the queue has 8
+entries and a skipped block takes one for each row.
 
 .. list-table:: order entry
    :header-rows: 1

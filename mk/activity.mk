@@ -2,7 +2,7 @@ include tools/activity.mk
 
 # Activity of the register groups, clock gates and SRAMs on the workload that
 # sign-off measures its power on. The sources are the patched copy of ECO 1,
-# release 1.2, release 2.1 or the grade's release 2.2 when BUILD is that
+# release 1.2, release 2.1 or the grade's release 2.3 when BUILD is that
 # release's folder, else the repository's own.
 ACTIVITY_TREE ?= $(strip $(if $(filter $(ECO_BUILD),$(BUILD)),$(ECO_TREE),$(if $(filter $(LP_BUILD),$(BUILD)),$(LP_TREE), \
     $(if $(filter $(FAST_BUILD),$(BUILD)),$(FAST_TREE),$(if $(filter $(FAST_2_1_BUILD),$(BUILD)),$(FAST_2_1_TREE),.)))))
@@ -14,14 +14,14 @@ ACTIVITY_CSV := $(ACTIVITY_DIR)/activity.csv
 # release's own binds the PV lane's accumulators and output register, and
 # another the unit registers that differ: the 8-entry order queue up to
 # release 2.1, the registers that release 2.1 removed, resized or added, and
-# in release 2.2 the 16-entry queue and the registers of its skipped block's
-# entry. Release 2.1's tree keeps its own file, so that its figures can be
-# made again.
+# in release 2.3 the 16-entry queue, the registers of its skipped block's
+# entry and the entry being sent. Release 2.1's tree keeps its own file, so
+# that its figures can be made again.
 ACTIVITY_MONITOR ?= scripts/activity_monitor.sv
 ACTIVITY_PV_LANE ?= scripts/activity_pv_lane$(if $(filter $(abspath $(LP_TREE) $(FAST_2_1_TREE) $(FAST_TREE)), \
     $(abspath $(ACTIVITY_TREE))),_entries).sv
 ACTIVITY_RELEASE = $(if $(filter $(abspath $(FAST_2_1_TREE)),$(abspath $(ACTIVITY_TREE))),_2_1,$(if \
-    $(filter $(abspath $(FAST_TREE)),$(abspath $(ACTIVITY_TREE))),_2_2))
+    $(filter $(abspath $(FAST_TREE)),$(abspath $(ACTIVITY_TREE))),_2_3))
 ACTIVITY_UNITS ?= scripts/activity_units$(strip $(ACTIVITY_RELEASE)).sv
 ACTIVITY_MONITORS = $(ACTIVITY_MONITOR) $(ACTIVITY_PV_LANE) $(ACTIVITY_UNITS)
 ACTIVITY_THREADS ?= 4

@@ -1,9 +1,8 @@
 # The 1.3 GHz speed grade. Its sources are release 1.2's with the patches of
-# fast/ (release 2.0), fast-rtl/ (release 2.1) and skip-runs/ (release 2.2) on
-# top, and its
-# constraints are the grade's. The tile is implemented again from synthesis by
-# the released flow, on release 1.2's outline, pins, SRAM places and lane
-# bands, in a build folder of its own.
+# fast/ (release 2.0), fast-rtl/ (release 2.1) and skip-runs/ (releases 2.2
+# and 2.3) on top, and its constraints are the grade's. The tile is
+# implemented again from synthesis by the released flow, on release 1.2's
+# outline, pins, SRAM places and lane bands, in a build folder of its own.
 FAST := fast
 FAST_NAME := $(DESIGN)-$(FAST)
 FAST_BUILD := build/$(FAST_NAME)
@@ -188,8 +187,8 @@ release-2.1: release-2.1-tree
 release-2.1-final: release-2.1-tree
 	$(FAST_2_1_MAKE) final
 
-# Every port of release 2.2 against release 2.1 in every bench run, cycle by
-# cycle except in the runs whose timing release 2.2 changes. In each of those a
+# Every port of release 2.3 against release 2.1 in every bench run, cycle by
+# cycle except in the runs whose timing release 2.3 changes. In each of those a
 # skipped block waits at the head of release 2.1's full order queue, and the
 # ports move in time, so they are compared by their transfers. The skip runs
 # phase of all_skipped fails on release 2.1 by design, at its PERF_WINDOW
@@ -197,11 +196,11 @@ release-2.1-final: release-2.1-tree
 PORT_TRACE = python3 scripts/port_trace.py --jobs $(THREADS)
 PORT_TRACE_TIMING_CHANGED := random stalls reset_both gated_hold shift_change all_skipped workload
 PORT_TRACE_ALLOWED_FAILURE := (PERF_WINDOW [0-9]+, expected [0-9]+ \(PERF_READS\)|PERF_READS [0-9]+ at release, expected [0-9]+) in skip runs case [0-9]+
-PORT_TRACE_2_2 = $(PORT_TRACE) --id-change 0x41540420:0x41540520 \
+PORT_TRACE_2_3 = $(PORT_TRACE) --id-change 0x41540420:0x41540620 \
     $(addprefix --timing-changed ,$(PORT_TRACE_TIMING_CHANGED)) --allowed-failure '$(PORT_TRACE_ALLOWED_FAILURE)'
 
 port-trace: fast-tree release-2.1-tree
-	$(PORT_TRACE_2_2) --before $(FAST_2_1_TREE) --after $(FAST_TREE) --build $(abspath $(FAST_BUILD))/port_trace
+	$(PORT_TRACE_2_3) --before $(FAST_2_1_TREE) --after $(FAST_TREE) --build $(abspath $(FAST_BUILD))/port_trace
 
 # release 2.1's record, every port against release 2.0 in every cycle
 port-trace-2.1: release-2.1-tree release-2.0-tree
@@ -218,7 +217,7 @@ check-port-trace-faults: fast-tree release-2.1-tree
 	    rm -rf $$name; mkdir -p $$name; cp -a $(FAST_TREE) $$name/tree; \
 	    sed -f $$fault $(FAST_TREE)/rtl/$$module.sv > $$name/tree/rtl/$$module.sv; \
 	    if cmp -s $(FAST_TREE)/rtl/$$module.sv $$name/tree/rtl/$$module.sv; then echo "$$fault changes nothing"; exit 1; fi; \
-	    if $(PORT_TRACE_2_2) --before $(FAST_2_1_TREE) --after $$name/tree --build $$name/run > $$name.log 2>&1; \
+	    if $(PORT_TRACE_2_3) --before $(FAST_2_1_TREE) --after $$name/tree --build $$name/run > $$name.log 2>&1; \
 	    then echo "$$fault: not caught"; exit 1; fi; \
 	    grep -q "$$expect" $$name.log || { tail -3 $$name.log; echo "$$fault: not caught as expected"; exit 1; }; \
 	    echo "$$fault: $$(grep -m1 "$$expect" $$name.log)"; \

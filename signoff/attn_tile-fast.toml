@@ -11,7 +11,7 @@ synth = "build/attn_tile-fast/synth/attn_tile.v"
 def = "build/attn_tile-fast/7_final.def"
 gds = "build/attn_tile-fast/7_final.gds"
 
-# Release 2.2 takes the place of release 2.1 in the chip, whose outline, pins
+# Release 2.3 takes the place of release 2.1 in the chip, whose outline, pins
 # and pin order are those of release 1.2, so they are compared with release
 # 2.1's final layout. The cells are placed again from synthesis.
 [frozen]

@@ -94,8 +94,10 @@ bind tile_sched activity_counter #(.SCOPE("tile_sched"), .GROUP("stage4_carry"),
 bind tile_sched activity_counter #(.SCOPE("tile_sched"), .GROUP("stage5_negative"), .WIDTH(1)) u_activity_stage5_negative (
   .clk(clk), .clocked(1'b1), .value(stage5_negative));
 
-// scheduler, order entry count
+// scheduler, order entry count and the entry being sent
 bind tile_sched activity_counter #(.SCOPE("tile_sched"), .GROUP("entries_pending"), .WIDTH(5)) u_activity_entries_pending (
   .clk(clk), .clocked(1'b1), .value(entries_pending));
+bind tile_sched activity_counter #(.SCOPE("tile_sched"), .GROUP("entry_sending"), .WIDTH(1)) u_activity_entry_sending (
+  .clk(clk), .clocked(1'b1), .value(entry_sending));
 
 `default_nettype wire
