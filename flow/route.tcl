@@ -116,12 +116,67 @@ if {$bus_speedup} {
 read_sdc $::env(SDC)
 set_case_analysis 0 [get_ports scan_en]
 report_corner_slack "detailed route, setup repaired with the bus, scan_en low"
+
+# Clock gates whose enable misses setup with the bus. A gate is tapped high in
+# the tree, some 200 ps ahead of its registers, so an enable that comes from a
+# port has little time, and repair can't move the gate, which placement put
+# beside its registers. With MOVE_LATE_GATES set, such a gate is moved after
+# the last repair, three quarters of the way to its enable's driver, and the
+# buffer that its output drives moves with it, so that its registers' clock
+# and their input paths' hold margins stay almost as they were.
+set late_gates {}
+if {[info exists ::env(MOVE_LATE_GATES)]} {
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set found [find_timing_paths -path_delay max -to [get_pins [$inst getName]/ENA] -group_path_count 1]
+        if {[llength $found] && [get_property [lindex $found 0] slack] < 0} {
+            lappend late_gates [list $inst [get_property [lindex $found 0] slack]]
+        }
+    }
+}
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
 repair_setup_and_hold $block $routed_hold_margin $routed_setup_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $drc_report
+
+# late clock gates, moved with the buffer behind them
+if {[llength $late_gates]} {
+    set dbu [$block getDbUnitsPerMicron]
+    foreach entry $late_gates {
+        lassign $entry gate slack
+        set enable_driver {}
+        foreach pin [[[$gate findITerm ENA] getNet] getITerms] {
+            if {[$pin isOutputSignal]} {
+                set enable_driver [$pin getInst]
+            }
+        }
+        lassign [$gate getLocation] x y
+        lassign [$enable_driver getLocation] driver_x driver_y
+        set dx [expr {round(0.75 * ($driver_x - $x))}]
+        set dy [expr {round(0.75 * ($driver_y - $y))}]
+        set moved [list $gate]
+        foreach pin [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {[$pin isInputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} {
+                lappend moved [$pin getInst]
+            }
+        }
+        foreach inst $moved {
+            lassign [$inst getLocation] inst_x inst_y
+            $inst setPlacementStatus PLACED
+            $inst setLocation [expr {$inst_x + $dx}] [expr {$inst_y + $dy}]
+        }
+        puts [format "route: clock gate %s and %d buffer moved by (%.1f, %.1f) um, enable slack %.1f ps with the bus" \
+            [$gate getName] [expr {[llength $moved] - 1}] [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}] $slack]
+    }
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report
+}
 
 write_db $::env(OUT_DB)
 write_def $::env(OUT_DEF)

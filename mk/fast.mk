@@ -26,8 +26,9 @@ $(FAST_DESIGN_JSON): $(FAST_STAMPS)/tree.sha256
 
 fast-tree: $(FAST_DESIGN_JSON)
 
-# release 1.2's layout settings, and the grade's own
-FAST_PNR_SETTINGS := $(LP_PNR_SETTINGS)
+# release 1.2's layout settings, and from release 2.3 the move of clock gates
+# whose enable misses setup with the bus after the last repair
+FAST_PNR_SETTINGS := $(LP_PNR_SETTINGS) MOVE_LATE_GATES=1
 
 FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) RTL_FILES="$(FAST_RTL_FILES)" \
     FUNC_SDC=$(FAST_SDC) PNR_SETTINGS="$(FAST_PNR_SETTINGS)" DONT_USE="$(LP_DONT_USE)" \
@@ -153,6 +154,7 @@ FAST_2_0_BUILD := build/$(DESIGN)-fast-2.0
 FAST_2_0_TREE := $(FAST_2_0_BUILD)/tree
 FAST_2_0_DESIGN_JSON := $(FAST_2_0_BUILD)/design.json
 FAST_2_0_MAKE = $(FAST_MAKE) BUILD=$(FAST_2_0_BUILD) RTL_FILES="$(addprefix $(FAST_2_0_TREE)/,$(RTL_FILES))" \
+    PNR_SETTINGS="$(LP_PNR_SETTINGS)" \
     CONTRACTS="cd $(FAST_2_0_TREE) && python3 tb/run_contracts.py --jobs $(THREADS)"
 
 $(FAST_2_0_BUILD)/stamps/tree.sha256: $(ECO_COPIED_FILES) $(FAST_2_0_PATCHES) scripts/eco_tree.py FORCE
@@ -171,6 +173,7 @@ FAST_2_1_BUILD := build/$(DESIGN)-fast-2.1
 FAST_2_1_TREE := $(FAST_2_1_BUILD)/tree
 FAST_2_1_DESIGN_JSON := $(FAST_2_1_BUILD)/design.json
 FAST_2_1_MAKE = $(FAST_MAKE) BUILD=$(FAST_2_1_BUILD) RTL_FILES="$(addprefix $(FAST_2_1_TREE)/,$(RTL_FILES))" \
+    PNR_SETTINGS="$(LP_PNR_SETTINGS)" \
     CONTRACTS="cd $(FAST_2_1_TREE) && python3 tb/run_contracts.py --jobs $(THREADS)"
 
 $(FAST_2_1_BUILD)/stamps/tree.sha256: $(ECO_COPIED_FILES) $(FAST_2_1_PATCHES) scripts/eco_tree.py FORCE
