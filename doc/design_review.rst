@@ -492,13 +492,12 @@ count or in the row counter.
        block is filled and a drain bank is free. Freeing an entry's place
        when ``partial_out`` takes it from the queue removes the wait.
      - medium
-     - None in release 2.2. The fix was laid out once and missed setup by
-       8.0 ps on the tile's wires and 17.3 ps with the bus switching, on
-       lane paths that it does not touch, so release 2.2 keeps the place
-       until the last beat, and the specification states the rule and the
-       case. It stays open.
-     - skip runs case 8 in ``all_skipped``: PERF_READS 8,704 at the
-       release, the rule as stated
+     - Release 2.3 frees the place when ``partial_out`` takes the entry's
+       last header (``order_pop``) and keeps the entry in ``entry_sending``
+       for ``STATUS.idle`` until its last beat leaves. Release 2.2 keeps the
+       place until the last beat.
+     - skip runs case 8 in ``all_skipped``: PERF_READS 9,212 at the
+       release in release 2.3, and 8,704 in release 2.2
    * - I2
      - ``make port-trace`` passed release 2.0's ``ID`` to the release 2.2
        bench and stopped before any run.
@@ -522,7 +521,8 @@ count or in the row counter.
      - medium
      - Skip runs case 8 reads ``STATUS`` while ``part_ready`` holds a beat
        and after its last partial.
-     - ``all_skipped``; each check seen to fail on a damaged copy
+     - ``all_skipped``, in part: the read in the hold finds the group's slot
+       busy, so a copy whose idle ignores the count still passes (J1)
    * - I5
      - No run lands a core reset inside a skipped block's rows, so a copy
        whose row counter is not reset passes every run.
@@ -538,3 +538,73 @@ count or in the row counter.
        of the count and the row counter in
        ``tests/cases/checks/grade_contracts`` are caught.
      - ``make check-grade-contracts-faults``
+
+Review of the release 2.3 RTL change
+------------------------------------
+
+Patches 05 to 08 of release 2.3 were reviewed from the specification, the
+units document, the interface specification and release 2.2's RTL, without a
+part in the change. The review worked the credit bound with the one-cycle
+offsets of ``order_push`` and ``order_pop``, a single-row skipped block whose
+header is taken and sent in the same cycle, back-to-back entries with one
+entry's last beat and the next entry's header in adjacent cycles,
+``part_ready`` low on a header beat and on a data beat, ``STATUS.idle`` in
+each cycle around the last beat, a core reset while an entry is sending, and
+the two new assertions on legal traffic. The scheduler's count equals
+``queue_count`` plus the push in flight in every cycle, so a push finds at
+most 15 entries. The count plus ``entry_sending`` equals release 2.2's count,
+so ``STATUS.idle`` follows release 2.2's rule in every cycle. A header is
+taken only after the previous entry's last beat has left, so neither
+assertion can fire on legal traffic. No fault of release 2.3 was found.
+
+The twelve contract runs pass on release 2.3. They were also run on a copy of
+the RTL that checks these relations in every cycle, and no check failed. In
+``all_skipped`` that copy saw 4,293 entries leave the queue, 4,096 of them
+single-row skipped blocks taken and sent in the same cycle, and 10 pushes
+that found 15 entries. The ``random`` and ``stalls`` runs hold ``part_ready``
+low on 24 headers as they leave the queue, and ``reset_core``,
+``reset_both`` and ``gated_hold`` each reset the core with an entry sending.
+Eleven damaged copies of the new logic went through the twelve runs. Five
+were caught by the new assertions, the count stepping at the last beat (release
+2.2's rule) by skip runs case 8 with ``PERF_READS`` 8,704, the count kept
+through a core reset by the final ``STATUS`` check of the three reset runs,
+and the count stepping at every header load by the full-queue assertion and
+the final ``STATUS`` check. The three that pass every run are listed below.
+The grade's contract fault cases, the port trace, gate-level runs and the
+layout flow were not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - A copy whose ``STATUS.idle`` ignores ``entry_sending`` passes all
+       twelve runs, and so does one that ignores the count as well. Without
+       the term, ``STATUS.idle`` reads 1 for 150 cycles while the last
+       computed partial leaves in seven of the runs, and no run reads
+       ``STATUS`` then. The read inside the hold of skip runs case 8 finds
+       the second block's group in its slot (``STATUS`` 0x3), so it reads 0
+       whatever the count. On release 2.2's sources the copy that ignores the
+       count also passes all twelve runs, although the review of the release
+       2.2 RTL change lists it as covered (I4). A copy whose
+       ``entry_sending`` is never set is caught only by the new assertion on
+       ``order_done``.
+     - medium
+     - None. It stays open.
+     - not covered
+   * - J2
+     - A copy whose count steps down at the edge that takes the last header,
+       one cycle before ``order_pop``, passes all twelve runs. The queue
+       still never overflows, since a push reaches ``partial_out`` one cycle
+       after the scheduler counts it, but ``STATUS.idle`` stands at 1 for a
+       cycle with the last entry's partial in flight, once or more in each
+       run. No check compares ``STATUS.idle`` with the partials in flight
+       cycle by cycle.
+     - low
+     - None. It stays open.
+     - not covered
