@@ -521,8 +521,9 @@ count or in the row counter.
      - medium
      - Skip runs case 8 reads ``STATUS`` while ``part_ready`` holds a beat
        and after its last partial.
-     - ``all_skipped``, in part: the read in the hold finds the group's slot
-       busy, so a copy whose idle ignores the count still passes (J1)
+     - ``all_skipped``: the read in the first hold finds the group's slot
+       busy, and from release 2.3 a second read on the case's last beat
+       catches a copy whose idle ignores the count (J1)
    * - I5
      - No run lands a core reset inside a skipped block's rows, so a copy
        whose row counter is not reset passes every run.
@@ -595,8 +596,10 @@ layout flow were not run.
        ``entry_sending`` is never set is caught only by the new assertion on
        ``order_done``.
      - medium
-     - None. It stays open.
-     - not covered
+     - Release 2.3's bench holds ``part_ready`` on the last beat of skip runs
+       case 8 and reads ``STATUS`` there, with no group or descriptor left.
+     - ``all_skipped``: ``STATUS`` 0x1 at that read; both copies fail with
+       idle 1 (0x5)
    * - J2
      - A copy whose count steps down at the edge that takes the last header,
        one cycle before ``order_pop``, passes all twelve runs. The queue
