@@ -22,12 +22,11 @@ need them.
 The 1.3 GHz grade
 -----------------
 
-Release 2.2 is the same tile in a faster grade: ``clk`` at 1.3 GHz and
+Release 2.3 is the same tile in a faster grade: ``clk`` at 1.3 GHz and
 ``clk_ctl`` divided by two from it, with release 1.2's outline, pins, pin
-order, register map and function, ``ID`` version 5. Its release run of commit
-d3c6746 gave SIGNOFF PASS, and every own check passed
-(``runs/release_2_2.rst``). It
-meets the grade's clock with the chip's bus on the reserved M7 tracks, quiet,
+order, register map and function, ``ID`` version 6. Its release run of
+commit 063d072 gave SIGNOFF PASS, and every own check passed
+(``runs/release_2_3.rst``). It meets the grade's clock with the chip's bus on the reserved M7 tracks, quiet,
 switching or sped up (``make fast-check-coupling``), so the chip may route its
 KV distribution bus over the tile at 1.3 GHz. ``make signoff`` writes its
 views into ``build/attn_tile-fast/handoff/``, in the same files as release
@@ -38,13 +37,14 @@ empty partials lie between two computed rows, so each run of skipped blocks
 between computed blocks of a 16-row group costs about 2.3% of the group's lane
 time, and the sustained workload runs at 97.8% of the peak pair rate. Release
 2.2 gives a skipped block one entry of the partial order queue for all of its
-rows and runs the workload at 100%. A run of up to 14 skipped blocks between
-two computed blocks then holds back no row while ``part_ready`` takes the
-beats as they come. A partial held at the port still counts against the
-queue until its last beat leaves, so behind it a full run of 14 can make the
-next row wait (the specification's Descriptors and fetches).
+rows and runs the workload at 100%, but counts a partial held at the port
+against the queue until its last beat leaves, so behind it a full run of 14
+can make the next row wait. Release 2.3 frees the entry's place when its last
+header is taken, so a run of up to 14 skipped blocks between two computed
+blocks holds back no row, whatever the back-pressure on ``part_`` (the
+specification's Descriptors and fetches).
 
-Release 2.2 carries the same transfers as release 2.1 at every port and in
+Release 2.3 carries the same transfers as release 2.1 at every port and in
 the same order, and differs from it only in time where release 2.1 stalled
 (``make port-trace``). Release 2.1 shows in every cycle what releases 2.0 and
 1.2 show for the same inputs, ``ID`` apart (``make port-trace-2.1``), and no
@@ -65,11 +65,11 @@ release 1.2's.
    * - ``clk``
      - 769 ps
      - 25 ps, 8 ps
-     - 304.7 to 344.2 ps, mean 325.3 ps
+     - 293.2 to 337.2 ps, mean 321.1 ps
    * - ``clk_ctl``
      - 1,538 ps, edges 1, 2 and 5 of ``clk``
      - 25 ps, 8 ps
-     - 327.8 to 329.5 ps, mean 328.8 ps
+     - 314.2 to 315.9 ps, mean 315.4 ps
    * - ``clk`` in shift mode
      - 10,000 ps
      - 25 ps, 8 ps
@@ -77,10 +77,10 @@ release 1.2's.
 
 Every port keeps the share of the period that the 1.2 GHz grade gives it.
 The slacks below are the worst over each interface's inputs and outputs on
-release 2.2's layout (``make interfaces`` in its release run), setup at SS on
+release 2.3's layout (``make interfaces`` in its release run), setup at SS on
 the tile's wires and with the bus switching, and hold at FF.
 
-.. list-table:: Slack at the ports, functional mode, release 2.2
+.. list-table:: Slack at the ports, functional mode, release 2.3
    :header-rows: 1
 
    * - interface
@@ -92,58 +92,58 @@ the tile's wires and with the bus switching, and hold at FF.
    * - ``q_``
      - ``clk``
      - 347
-     - +61.3, +58.8
-     - +58.5, +35.4
-     - +26.3, +83.3
+     - +65.3, +74.5
+     - +38.1, +57.4
+     - +30.9, +81.4
    * - ``kv_``
      - ``clk``
      - 384
-     - +70.6, +62.0
-     - +15.8, +51.9
-     - +23.3, +97.0
+     - +61.3, +83.7
+     - +27.3, +40.1
+     - +27.7, +75.9
    * - ``desc_``
      - ``clk``
      - 384
-     - +17.2, +69.1
-     - +2.8, +56.7
-     - +15.6, +88.5
+     - +9.4, +75.4
+     - +6.2, +30.7
+     - +18.3, +85.0
    * - ``fetch_``
      - ``clk``
      - 384
-     - +62.8, +45.0
-     - +59.0, +34.5
-     - +27.9, +58.2
+     - +28.4, +56.1
+     - +32.4, +36.8
+     - +41.2, +55.2
    * - ``part_``
      - ``clk``
      - 305
-     - +61.9, +62.7
-     - +29.5, +73.5
-     - +33.1, +41.3
+     - +135.0, +60.8
+     - +137.8, +32.9
+     - +35.1, +49.3
    * - ``s_axi_``
      - ``clk_ctl``
      - 614
-     - +379.3, +529.2
-     - +378.5, +528.0
-     - +13.1, +60.0
+     - +384.1, +471.1
+     - +382.2, +469.9
+     - +12.3, +59.6
    * - ``rst_n``, ``ctl_phase``, ``scan_in``, ``scan_out``
      - ``clk``
      - 384
-     - +63.5, +125.7, +91.5, +71.9
-     - +27.7, +126.7, +95.5, +75.0
-     - +31.3, +31.6, +26.1, +34.4
+     - +88.2, +123.1, +83.6, +54.8
+     - +66.2, +121.1, +84.7, +50.5
+     - +39.0, +29.2, +27.4, +43.2
    * - ``ctl_rst_n``
      - ``clk_ctl``
      - 614
-     - +653.5
-     - +647.4
-     - +30.3
+     - +685.5
+     - +674.4
+     - +18.3
 
 The grade's power at the typical corner on the sustained workload, run at
-0.769 ns (sign-off power in the grade's release run). The logic takes 7.9%
+0.769 ns (sign-off power in the grade's release run). The logic takes 8.8%
 more energy a cycle than release 1.2's, within the grade's allowance of 10%.
-Release 2.2 runs the workload in 34,304 cycles against release 2.1's 35,022,
+Release 2.3 runs the workload in 34,304 cycles against release 2.1's 35,022,
 with the lanes busy in the cycles in which release 2.1 stalled, so its logic
-draws 75.92 mW against release 2.1's 73.97 mW for 0.5% more energy over the
+draws 76.55 mW against release 2.1's 73.97 mW for 1.4% more energy over the
 whole workload. The PV lanes' rescaled accumulators that the two-cycle update
 adds take 3.56 mW (release 2.1's power table).
 
@@ -155,22 +155,22 @@ adds take 3.56 mW (release 2.1's power table).
      - 64 tiles (W)
      - release 1.2, one tile (mW)
    * - logic
-     - 75.92
-     - 4.86
+     - 76.55
+     - 4.90
      - 64.97
    * - SRAMs (estimate)
      - 131.97
      - 8.45
      - 127.00
    * - total
-     - 207.89
-     - 13.30
+     - 208.52
+     - 13.35
      - 191.97
 
 Hand-off views
 --------------
 
-``make signoff`` writes release 2.2's views into
+``make signoff`` writes release 2.3's views into
 ``build/attn_tile-fast/handoff/``, ``make signoff-1.2`` release 1.2's into
 ``build/attn_tile-lp/handoff/``, ``make eco-signoff`` release 1.1's into
 ``build/attn_tile-eco1/handoff/``, and ``make handoff`` release 1.0's into
@@ -435,11 +435,11 @@ The AXI4-Lite registers are given bit by bit in the interface specification
      - RO
      - 0
 
-Software tells the releases apart by ``ID`` bits 15:8, which read 5 in
-release 2.2, 4 in release 2.1, 3 in release 2.0, 2 in release 1.2, 1 in
-release 1.1 and 0 in release 1.0 (0x41540020). Releases 1.1 to 2.2 have the
-same map otherwise. Release 1.0 answers 0x020 as an unmapped address, with
-SLVERR and read data 0.
+Software tells the releases apart by ``ID`` bits 15:8, which read 6 in
+release 2.3, 5 in release 2.2, 4 in release 2.1, 3 in release 2.0, 2 in
+release 1.2, 1 in release 1.1 and 0 in release 1.0 (0x41540020). Releases 1.1
+to 2.3 have the same map otherwise. Release 1.0 answers 0x020 as an unmapped
+address, with SLVERR and read data 0.
 
 Clocks
 ------

@@ -328,6 +328,42 @@ below the table give the paths, causes and fixes.
      - 
      - 0 router violations; own run over 703 windows: 501,439 markers, all in stock rules
      - 21,958
+   * - release 2.3 layout, an entry's place freed when its last header is taken
+     - bc0431d
+     - final stage, coupling cases
+     - +9.6 (bus: +2.5 quiet, -2.2 switching, -12.0 sped up)
+     - 0 (bus sped up: -25.9)
+     - +8.0
+     - 
+     - 0 router violations
+     - 
+   * - release 2.3 layout, late clock gate moved before the last repair, as ICGx1, ICGx3 and ICGx2
+     - bc0431d with the changes of ``runs/release_2_3.rst``
+     - route stage
+     - -10.3, -5.4, -6.7
+     - -374.1, -21.1, -23.0
+     - +8.0
+     - 
+     - 0 router violations
+     - 
+   * - release 2.3 layout, late clock gate moved after the last repair with its buffer
+     - 76fc4d2
+     - final stage, coupling cases
+     - +9.4 (bus: +8.3 quiet, +6.0 switching, +1.5 sped up)
+     - 0
+     - +8.0
+     - 
+     - 0 router violations
+     - 
+   * - release 2.3, 1.3 GHz, clean clone, release bars
+     - 063d072
+     - GDS, hand-off views and manifest, sign-off SIGNOFF PASS with the record compared, every own check, design rules over every window, port trace
+     - +12.5 (bus: +8.3 quiet, +6.0 switching, +1.5 sped up)
+     - 0
+     - +12.4
+     - 
+     - 0 router violations; own run over 703 windows: 503,702 markers, all in stock rules
+     - 22,264
 
 Records
 -------
@@ -352,3 +388,4 @@ Records
 * `Release 2.0 <release_2_0.rst>`_
 * `Release 2.1 <release_2_1.rst>`_
 * `Release 2.2 <release_2_2.rst>`_
+* `Release 2.3 <release_2_3.rst>`_
