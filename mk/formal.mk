@@ -4,8 +4,16 @@ FORMAL_DIR ?= $(ECO_BUILD)/formal
 PERF_SKIPS_PROPERTIES := reset_to_zero clear_to_zero count wrap hold wrapped first_count
 
 # perf_skips_run(rtl folder, run prefix, tasks)
-perf_skips_run = rm -rf $(2) $(2)_prove $(2)_cover; \
-    PERF_SKIPS_RTL=$$(realpath $(1)) sby -j 2 --prefix $(2) formal/perf_skips.sby $(3)
+# The scheduler's own concurrent assertions are for simulation. They name
+# inputs that the proof leaves free and use forms that the proof's reader
+# does not take, so they are removed from the copy that the proof reads, and
+# their count is printed.
+perf_skips_run = rm -rf $(2) $(2)_prove $(2)_cover $(2)_rtl; mkdir -p $(2)_rtl; \
+    cp $(1)/clock_gate.sv $(2)_rtl/; \
+    awk '/^[ \t]*assert property/ { skip = 1; removed++ } !skip { print } skip && /;[ \t]*$$/ { skip = 0 } \
+        END { print "perf_skips: " removed + 0 " simulation assertions of tile_sched left out" > "/dev/stderr" }' \
+        $(1)/tile_sched.sv > $(2)_rtl/tile_sched.sv; \
+    PERF_SKIPS_RTL=$$(realpath $(2)_rtl) sby -j 2 --prefix $(2) formal/perf_skips.sby $(3)
 
 # Every property is looked up by name, so that a bind which no longer reaches
 # the counter fails here instead of leaving an empty proof.

@@ -161,6 +161,23 @@ sped up, with hold at +8.0 ps and +8.1 ps. Releases 2.0 and 2.1 keep release
 1.2's settings, and the route stage does nothing new for them or for release
 1.2.
 
+CI on the release commit
+------------------------
+
+``.ci/run`` on a clean clone of the record commit 213d0f2, which holds
+release 2.3's sources unchanged, failed in the grade's half at the proof of
+the ``PERF_SKIPS`` counter. The proof reads ``tile_sched`` alone, and its
+reader stopped at the two new concurrent assertions (``encountered
+unsupported SVA feature`` at the implication). Those assertions are for
+simulation and name inputs that the proof leaves free, so the proof now
+reads a copy of ``tile_sched`` without the unit's concurrent assertions and
+prints how many it left out (2 in release 2.3, 0 in release 1.2). The proof's
+seven properties then pass on both trees, and its damaged copy still fails
+with ``wrap``. Everything before the proof in that CI run passed, both route
+gates (ROUTE PASS) and their fault cases, the port trace (12 of 12) and the
+equivalence of release 1.2's routed netlist included. The release run does
+not run the proof, so its result stands.
+
 Sign-off report
 ---------------
 
