@@ -175,8 +175,10 @@ prints how many it left out (2 in release 2.3, 0 in release 1.2). The proof's
 seven properties then pass on both trees, and its damaged copy still fails
 with ``wrap``. Everything before the proof in that CI run passed, both route
 gates (ROUTE PASS) and their fault cases, the port trace (12 of 12) and the
-equivalence of release 1.2's routed netlist included. The release run does
-not run the proof, so its result stands.
+equivalence of release 1.2's routed netlist included. In the same clone,
+with the change, the proof and its damaged copy passed, and the equivalence
+run that CI makes next proved the grade's routed netlist equal to its RTL
+(EQUIVALENT). The release run does not run the proof, so its result stands.
 
 Sign-off report
 ---------------
